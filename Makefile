@@ -19,8 +19,8 @@ define openroad_stage
 	  echo "FLOW FAILED: a constraint matches nothing"; rm -f $@; exit 1; fi
 endef
 
-.PHONY: all synth floorplan global-place place cts ci-flow check-floorplan ci units clean-flow FORCE
-all: place
+.PHONY: all synth floorplan global-place place cts route eco gds views signoff ci-flow check-floorplan ci units clean-flow FORCE
+all: gds
 
 # INPUTS BY STAGE
 # A stage reruns when the content of its inputs or settings changes, never for a file date alone.
@@ -34,6 +34,10 @@ HASH_pdn = $(FLOW_DIR)/pdn.tcl $(OPENROAD_FILES)
 HASH_global_place = $(FLOW_DIR)/place.tcl $(OPENROAD_FILES)
 HASH_place = $(FLOW_DIR)/repair.tcl $(OPENROAD_FILES)
 HASH_cts = $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
+HASH_route = $(FLOW_DIR)/route.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
+HASH_eco = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
+HASH_finish = $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/stream.py $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
+HASH_views = $(FLOW_DIR)/views.tcl $(FUNC_SDC)
 
 SECTION_synth = SYNTHESIS
 SECTION_floorplan = FLOORPLAN
@@ -41,6 +45,10 @@ SECTION_pdn = POWER GRID
 SECTION_global_place = PLACEMENT
 SECTION_place = REPAIR
 SECTION_cts = CLOCK TREE
+SECTION_route = ROUTING
+SECTION_eco = ECO
+SECTION_finish = FINISH
+SECTION_views = VIEWS
 
 TOOL_synth = yosys -V
 
@@ -80,11 +88,36 @@ $(BUILD)/6_place.odb: $(BUILD)/5_global_place.odb $(BUILD)/hash/place
 $(BUILD)/7_cts.odb: $(BUILD)/6_place.odb $(BUILD)/hash/cts
 	$(call openroad_stage,cts)
 
+$(BUILD)/8_route.odb: $(BUILD)/7_cts.odb $(BUILD)/hash/route
+	$(call openroad_stage,route)
+
+$(BUILD)/8_route.spef: $(BUILD)/8_route.odb
+	IN=$< OUT=$@ $(OPENROAD) $(FLOW_DIR)/extract.tcl > $(LOGS)/8_extract.log
+
+$(BUILD)/8_eco.odb: $(BUILD)/8_route.odb $(BUILD)/8_route.spef $(BUILD)/hash/eco
+	$(call openroad_stage,eco)
+
+# The final database comes with its DEF, netlist, parasitics and GDS.
+$(BUILD)/9_final.odb: $(BUILD)/8_eco.odb $(BUILD)/hash/finish
+	$(call openroad_stage,finish)
+
+# HAND-OFF VIEWS
+# Each Liberty corner is written in a session of its own.
+export VIEWS = $(BUILD)/views
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/9_final.odb $(BUILD)/hash/views
+	@mkdir -p $(VIEWS)
+	IN=$< CORNER=$* $(OPENROAD) $(FLOW_DIR)/views.tcl > $(LOGS)/views_$*.log
+
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/4_pdn.odb
 global-place: $(BUILD)/5_global_place.odb
 place: $(BUILD)/6_place.odb
 cts: $(BUILD)/7_cts.odb
+route: $(BUILD)/8_route.odb
+eco: $(BUILD)/8_eco.odb
+gds: $(BUILD)/9_final.odb
+views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
+	@ls $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).sdc
 
 # Cell counts by unit, from a run that keeps the hierarchy.
 units:
@@ -104,6 +137,14 @@ ci:
 	$(MAKE) global-place
 	signoff run signoff/geneva_evm.toml --early $(BUILD)/5_global_place.odb --out build/signoff/early
 	$(MAKE) check-floorplan
+
+# SIGN-OFF
+# Every check runs even when an earlier one fails, and the target fails if any did.
+signoff: views
+	status=0; \
+	signoff run signoff/geneva_evm.toml --out build/signoff/geneva_evm || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)

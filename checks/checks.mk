@@ -25,10 +25,10 @@ check-clock-tree:
 	done; \
 	exit $$status
 
-# Register fanout on the routed database.
+# Register fanout on the routed database, or on a netlist given as FANOUT_NETLIST.
 check-fanout:
 	@mkdir -p $(LOGS)
-	ODB=$(FANOUT_ODB) $(OPENROAD) checks/register_fanout.tcl > $(LOGS)/check_fanout.log 2>&1; \
+	ODB=$(FANOUT_ODB) $(if $(FANOUT_NETLIST),NETLIST=$(FANOUT_NETLIST)) $(OPENROAD) checks/register_fanout.tcl > $(LOGS)/check_fanout.log 2>&1; \
 	grep -vE "^\[(INFO|WARNING)" $(LOGS)/check_fanout.log; \
 	grep -q "^FANOUT" $(LOGS)/check_fanout.log || echo "FANOUT FAIL: no result"; \
 	grep -q "^FANOUT PASS" $(LOGS)/check_fanout.log

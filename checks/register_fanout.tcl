@@ -5,10 +5,25 @@ proc fail {message} {
   exit 1
 }
 
-if {![file exists $::env(ODB)]} {
+# A synthesized netlist can be read in place of a database, to count loads
+# before any buffering.
+if {[info exists ::env(NETLIST)]} {
+  if {![file exists $::env(NETLIST)]} {
+    fail "no netlist $::env(NETLIST)"
+  }
+  foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEF) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+  }
+  read_verilog $::env(NETLIST)
+  link_design $::env(DESIGN)
+} elseif {![file exists $::env(ODB)]} {
   fail "no database $::env(ODB)"
+} else {
+  read_db $::env(ODB)
 }
-read_db $::env(ODB)
 set block [ord::get_db_block]
 
 # LOADS THROUGH BUFFERS

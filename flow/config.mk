@@ -79,3 +79,27 @@ export CTS_SETUP_MARGIN = 0.05
 # The SRAM inputs need up to 1.05 ns of hold, so hold repair may add many delay cells.
 export HOLD_MARGIN = 0.05
 export HOLD_BUFFER_PERCENT = 30
+
+# ROUTING
+# Spare tracks by layer for the detailed router: most on Metal2, where the cells'
+# pins are reached, then Metal3, and little on Metal4 and Metal5.
+export ROUTE_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ROUTE_SETUP_MARGIN = 0.0
+# Setup at global route reads worse than after extraction, but a run that misses
+# by more than this does not close in detailed routing.
+export ROUTE_MIN_SLACK = -0.3
+export ROUTE_THREADS = 8
+export ROUTE_ITERATIONS = 64
+export ANTENNA_MARGIN = 20
+export ANTENNA_ROUNDS = 3
+
+# ECO
+# Hold is mended once more with extracted parasitics, to a small margin.
+export ECO_HOLD_MARGIN = 0.03
+
+# FINISH
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+export LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+export GDS_FILES = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(SRAM_DIR)/gds/$(SINGLE_PORT).gds $(SRAM_DIR)/gds/$(TWO_PORT).gds

@@ -63,3 +63,12 @@ area without the SRAMs.
      - 0
      - not run
      - 1,096,241
+   * - route-2
+     - ebe0500
+     - global route, stopped at the gate
+     - -0.301
+     - -4.71
+     - -0.038 (fast)
+     - 0
+     - not run
+     - 1,088,860

@@ -67,6 +67,14 @@ reason = "scan flops and their chains are added after synthesis; the RTL has the
 
 [files]
 synth = "build/flow/1_synth.v"
+odb = "build/flow/9_final.odb"
+gds = "build/flow/9_final.gds"
+
+# The workload run's frame, from the first accepted sample to the last result.
+[power]
+workload = "test=workload"
+from_ns = "frame_start_ns"
+to_ns = "frame_end_ns"
 
 # OWN CHECKS
 [[fault]]
