@@ -53,6 +53,14 @@ CASES = (
     # Data 12 dB below the LTF, so the averaged coefficients of the weaker bins saturate
     dict(name="gain_step", symbols=4, modulation=1, skip_signal=1, seed=113, snr_db=30.0,
          taps=MILD, phase=(0.4, 0.02), slope=(0.0, 0.0), data_gain=0.25),
+    # Pilot 7 of symbols 2 and 4 arrives at three times its level and turned by 162 degrees, and
+    # the other pilots turned by -54 degrees. The tracker leaves pilot 7 nearly opposite its
+    # reference, so its I error leaves the 16-bit range before saturation, upward in symbol 4
+    # (reference -1) and downward in symbol 2 (reference +1).
+    dict(name="pilot_upset", symbols=12, modulation=1, skip_signal=1, seed=115, snr_db=30.0,
+         taps=MILD, phase=(0.4, 0.02), slope=(0.0, 0.0),
+         pilot_upset=dict(symbols=(2, 4), pilots={-21: (1.0, -54.0), -7: (1.0, -54.0),
+                                                  7: (3.0, 162.0), 21: (1.0, -54.0)})),
     dict(name="noskip", symbols=8, modulation=1, skip_signal=0, seed=111, snr_db=25.0,
          taps=MILD, phase=(0.1, 0.02), slope=(0.0, 0.0)),
     dict(name="restart_b", symbols=6, modulation=2, skip_signal=1, seed=112, snr_db=28.0,
@@ -88,6 +96,13 @@ def symbol_points(rng, modulation, polarity_index, data=None):
     return points
 
 
+def upset_pilots(points, pilots):
+    upset = points.copy()
+    for k, (gain, degrees) in pilots.items():
+        upset[model.bin_of(k)] *= gain * np.exp(1j * np.radians(degrees))
+    return upset
+
+
 def rotate(points, phase, delay):
     k = np.array([model.subcarrier(b) for b in range(64)])
     return points * np.exp(1j * (phase - 2 * np.pi * k * delay / 64))
@@ -115,11 +130,14 @@ def baseband(case, rng, transmitted):
     phase_start, phase_step = case["phase"]
     slope_start, slope_step = case["slope"]
     burst = case.get("burst", symbols)
+    upset = case.get("pilot_upset")
     for n in range(symbols):
         if n < burst:
             data = balanced_qpsk(rng, n) if case.get("balanced") else None
             points = symbol_points(rng, modulation, n + 1, data)
             transmitted.append(points)
+            if upset and n in upset["symbols"]:
+                points = upset_pilots(points, upset["pilots"])
             points = rotate(points, phase_start + phase_step * n, slope_start + slope_step * n)
         else:
             points = np.zeros(64, dtype=complex)

@@ -54,12 +54,12 @@ Open:
   by unit). The locked planned size of 62,000 cells matches the design; the
   requirements' estimate of 31,000 does not.
 - Mutants that survive: the lane's clock-gate enable held at 1 (every draw),
-  which changes power but no output; the reset of the register file's
+  which changes power but no output, and the reset of the register file's
   write-strobe register removed (draw at d73360a), a register always loaded
-  before use; and bit 16 of the lane's error difference held at 1 (draw at
-  0c138b6), which no bench run reaches. The first two cannot be seen at the
-  ports. The third still needs a better test, with errors beyond the 16-bit
-  range of both signs.
+  before use. Neither can be seen at the ports. Bit 16 of the lane's I error
+  difference held at 1 (draw at 0c138b6) is now caught by case `pilot_upset`
+  in bench run `fade`, whose pilot 7 errors leave the 16-bit range in both
+  signs.
 - The RTL is not frozen, and the outline will be derived again at freeze
   from the final cell area.
 
