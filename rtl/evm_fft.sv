@@ -1,9 +1,6 @@
 // 64-point FFT unit: sample counting, cyclic-prefix removal and a radix-2^2 delay-feedback pipeline.
 module evm_fft #(
-  parameter int REQUEST_COPIES = 8,  // copies of the registered enable request
-  parameter int ENABLE_COPIES = 186, // stage enable copies, 12 flop bits each
-  parameter int SELECT_COPIES = 7,   // copies of each butterfly select
-  parameter int TWIDDLE_COPIES = 2   // coefficient register copies per multiplier
+  parameter bit ONE_COPY = 1'b0      // one copy per clone group, for the clone report
 ) (
   input  logic        clk,
   input  logic        reset_n,
@@ -34,27 +31,46 @@ module evm_fft #(
   localparam int OFFSET_BF6 = 71;
   localparam int LATENCY = 73;       // enables from a sample to its output register
 
-  // Enable loads, in pipeline order. The hold mux of a flop maps to two gates
-  // that both take the enable, so 12 flop bits make 24 loads on a copy. A
-  // select drives up to 80 muxes (the last butterfly), hence seven copies.
+  // COPY COUNTS
+  // A stage register ahead of a multiplier feeds every Booth row of both
+  // parts, so each part reads its own copy. The W16 coefficient digits feed
+  // 18-bit rows, so each half row has its own copy.
+  localparam int SELECT_COPIES = ONE_COPY ? 1 : 9;    // copies of each butterfly select
+  localparam int SIGN_COPIES = ONE_COPY ? 1 : 4;      // sign bit copies of stages 2 and 4
+  localparam int STAGE_COPIES = ONE_COPY ? 1 : 2;     // stage 2 and 4 register copies
+  localparam int TWIDDLE64_COPIES = ONE_COPY ? 1 : 2; // W64 coefficient copies
+  localparam int TWIDDLE16_COPIES = ONE_COPY ? 1 : 4; // W16 coefficient copies
+
+  // Enable loads, in pipeline order. The hold mux of a flop maps to one or two
+  // gates that take the enable, so 10 flop bits make at most 20 loads on a
+  // copy. A select drives up to 80 muxes (the last butterfly), hence nine
+  // copies. Stages 2 and 4 keep their output registers in copies, which take
+  // over the numbers of the butterfly's own output register.
   localparam int LOADS_BF1 = 33 * 2 * 13;
-  localparam int LOADS_BF2 = 17 * 2 * 14 + 4;
+  localparam int LOADS_BF2 = 16 * 2 * 14 + 2 * SIGN_COPIES;
+  localparam int LOADS_STAGE2 = STAGE_COPIES * 2 * 14;
   localparam int LOADS_W64 = 6 * 15 + 4;
   localparam int LOADS_BF3 = 9 * 2 * 16;
-  localparam int LOADS_BF4 = 5 * 2 * 17 + 4;
+  localparam int LOADS_BF4 = 4 * 2 * 17 + 2 * SIGN_COPIES;
+  localparam int LOADS_STAGE4 = STAGE_COPIES * 2 * 17;
   localparam int LOADS_W16 = 6 * 18 + 4;
   localparam int LOADS_BF5 = 3 * 2 * 19;
   localparam int LOADS_BF6 = 2 * 2 * 20;
   localparam int LOADS_OUT = 2 * 16;
   localparam int BASE_BF2 = LOADS_BF1;
-  localparam int BASE_W64 = BASE_BF2 + LOADS_BF2;
+  localparam int BASE_STAGE2 = BASE_BF2 + LOADS_BF2;
+  localparam int BASE_W64 = BASE_STAGE2 + LOADS_STAGE2;
   localparam int BASE_BF3 = BASE_W64 + LOADS_W64;
   localparam int BASE_BF4 = BASE_BF3 + LOADS_BF3;
-  localparam int BASE_W16 = BASE_BF4 + LOADS_BF4;
+  localparam int BASE_STAGE4 = BASE_BF4 + LOADS_BF4;
+  localparam int BASE_W16 = BASE_STAGE4 + LOADS_STAGE4;
   localparam int BASE_BF5 = BASE_W16 + LOADS_W16;
   localparam int BASE_BF6 = BASE_BF5 + LOADS_BF5;
   localparam int BASE_OUT = BASE_BF6 + LOADS_BF6;
   localparam int ENABLE_TOTAL = BASE_OUT + LOADS_OUT;
+  localparam int ENABLE_COPIES = ONE_COPY ? 1 : (ENABLE_TOTAL + 9) / 10;  // stage enable copies
+  localparam int REQUEST_COPIES = ONE_COPY ? 1 : (ENABLE_COPIES + 20) / 20; // registered enable request copies
+  localparam int RESTART_COPIES = ONE_COPY ? 1 : 2;  // step counter and output tags
 
   // round(16384 cos(2 pi e / 64)), from the first quadrant by symmetry; the
   // sine coefficient of W64^e is the cosine of e + 16
@@ -105,7 +121,6 @@ module evm_fft #(
   logic [6:0]  drain_q;            // drain enables still to issue
   logic        advance;
   logic        advance_q;
-  logic        restart_q;
   logic [11:0] sample_i_q;
   logic [11:0] sample_q_q;
   logic [11:0] in_i_q;
@@ -125,6 +140,7 @@ module evm_fft #(
   (* keep *) logic [REQUEST_COPIES-1:0]       clone_fft_request_q;
   (* keep *) logic [ENABLE_COPIES-1:0]        clone_fft_enable_q;
   (* keep *) logic [SELECT_COPIES-1:0][8:0]   clone_fft_select_q;
+  (* keep *) logic [RESTART_COPIES-1:0]       clone_fft_restart_q;
 
   // FRAME COUNTING
   assign take = sample_valid & ~frame_start & (segment_q != IDLE);
@@ -244,14 +260,23 @@ module evm_fft #(
   // A restart clears the counters one cycle after frame_start, which keeps the
   // port input off their fanout. An enable of the old frame can still arrive
   // in that cycle, so the clear wins and the output of that enable is dropped.
-  assign step_next = restart_q ? '0 : step_q + 6'(advance_q);
+  assign step_next = clone_fft_restart_q[0] ? '0 : step_q + 6'(advance_q);
+
+  for (genvar copy = 0; copy < RESTART_COPIES; copy++) begin : g_restart
+    (* keep *)
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        clone_fft_restart_q[copy] <= 1'b0;
+      end else begin
+        clone_fft_restart_q[copy] <= frame_start;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      restart_q <= 1'b0;
       step_q <= '0;
     end else begin
-      restart_q <= frame_start;
       step_q <= step_next;
     end
   end
@@ -352,16 +377,16 @@ module evm_fft #(
   localparam int BITS64 = packed_index(VARYING64, 48);
   localparam int BITS16 = packed_index(VARYING16, 48);
 
-  (* keep *) logic [TWIDDLE_COPIES-1:0][BITS64-1:0] clone_fft_twiddle64_q;
-  (* keep *) logic [TWIDDLE_COPIES-1:0][BITS16-1:0] clone_fft_twiddle16_q;
+  (* keep *) logic [TWIDDLE64_COPIES-1:0][BITS64-1:0] clone_fft_twiddle64_q;
+  (* keep *) logic [TWIDDLE16_COPIES-1:0][BITS16-1:0] clone_fft_twiddle16_q;
 
   assign twiddle64 = twiddle(phase64, 64);
   assign twiddle16 = twiddle(phase16, 16);
 
   logic [BITS64-1:0] packed64;
   logic [BITS16-1:0] packed16;
-  logic [TWIDDLE_COPIES-1:0][47:0] coefficient64;
-  logic [TWIDDLE_COPIES-1:0][47:0] coefficient16;
+  logic [TWIDDLE64_COPIES-1:0][47:0] coefficient64;
+  logic [TWIDDLE16_COPIES-1:0][47:0] coefficient16;
 
   for (genvar bit_index = 0; bit_index < 48; bit_index++) begin : g_pack
     if (VARYING64[bit_index]) begin : g_w64
@@ -372,27 +397,39 @@ module evm_fft #(
     end
   end
 
-  for (genvar copy = 0; copy < TWIDDLE_COPIES; copy++) begin : g_twiddle
+  for (genvar copy = 0; copy < TWIDDLE64_COPIES; copy++) begin : g_twiddle64
     (* keep *)
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
         clone_fft_twiddle64_q[copy] <= '0;
-        clone_fft_twiddle16_q[copy] <= '0;
       end else begin
         clone_fft_twiddle64_q[copy] <= packed64;
+      end
+    end
+
+    for (genvar bit_index = 0; bit_index < 48; bit_index++) begin : g_unpack
+      if (VARYING64[bit_index]) begin : g_varying
+        assign coefficient64[copy][bit_index] = clone_fft_twiddle64_q[copy][packed_index(VARYING64, bit_index)];
+      end else begin : g_fixed
+        assign coefficient64[copy][bit_index] = FIXED64[bit_index];
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < TWIDDLE16_COPIES; copy++) begin : g_twiddle16
+    (* keep *)
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        clone_fft_twiddle16_q[copy] <= '0;
+      end else begin
         clone_fft_twiddle16_q[copy] <= packed16;
       end
     end
 
     for (genvar bit_index = 0; bit_index < 48; bit_index++) begin : g_unpack
-      if (VARYING64[bit_index]) begin : g_w64
-        assign coefficient64[copy][bit_index] = clone_fft_twiddle64_q[copy][packed_index(VARYING64, bit_index)];
-      end else begin : g_w64_fixed
-        assign coefficient64[copy][bit_index] = FIXED64[bit_index];
-      end
-      if (VARYING16[bit_index]) begin : g_w16
+      if (VARYING16[bit_index]) begin : g_varying
         assign coefficient16[copy][bit_index] = clone_fft_twiddle16_q[copy][packed_index(VARYING16, bit_index)];
-      end else begin : g_w16_fixed
+      end else begin : g_fixed
         assign coefficient16[copy][bit_index] = FIXED16[bit_index];
       end
     end
@@ -411,22 +448,27 @@ module evm_fft #(
   logic [SELECT_COPIES-1:0] rotate6;
   logic signed [12:0] stage1_i;
   logic signed [12:0] stage1_q;
-  logic signed [13:0] stage2_i;
-  logic signed [13:0] stage2_q;
-  logic [2:0][1:0]    sign2;
+  logic signed [13:0] stage2_next_i;
+  logic signed [13:0] stage2_next_q;
+  logic [SIGN_COPIES:0][1:0] sign2;
   logic signed [14:0] twiddled64_i;
   logic signed [14:0] twiddled64_q;
   logic signed [15:0] stage3_i;
   logic signed [15:0] stage3_q;
-  logic signed [16:0] stage4_i;
-  logic signed [16:0] stage4_q;
-  logic [2:0][1:0]    sign4;
+  logic signed [16:0] stage4_next_i;
+  logic signed [16:0] stage4_next_q;
+  logic [SIGN_COPIES:0][1:0] sign4;
   logic signed [17:0] twiddled16_i;
   logic signed [17:0] twiddled16_q;
   logic signed [18:0] stage5_i;
   logic signed [18:0] stage5_q;
   logic signed [19:0] stage6_i;
   logic signed [19:0] stage6_q;
+
+  (* keep *) logic [STAGE_COPIES-1:0][13:0] clone_fft_stage2_i_q;
+  (* keep *) logic [STAGE_COPIES-1:0][13:0] clone_fft_stage2_q_q;
+  (* keep *) logic [STAGE_COPIES-1:0][16:0] clone_fft_stage4_i_q;
+  (* keep *) logic [STAGE_COPIES-1:0][16:0] clone_fft_stage4_q_q;
 
   assign selects = clone_fft_select_q;
 
@@ -460,6 +502,8 @@ module evm_fft #(
     .in_q     (in_q_q),
     .out_i    (stage1_i),
     .out_q    (stage1_q),
+    .next_i   (),
+    .next_q   (),
     .out_sign ()
   );
 
@@ -467,7 +511,7 @@ module evm_fft #(
     .WIDTH         (14),
     .DELAY         (16),
     .ROTATE        (1'b1),
-    .SIGN_COPIES   (2),
+    .SIGN_COPIES   (SIGN_COPIES),
     .SELECT_COPIES (SELECT_COPIES),
     .ENABLE_COPIES (ENABLE_COPIES),
     .ENABLE_BASE   (BASE_BF2),
@@ -480,14 +524,40 @@ module evm_fft #(
     .rotate   (rotate2),
     .in_i     (stage1_i),
     .in_q     (stage1_q),
-    .out_i    (stage2_i),
-    .out_q    (stage2_q),
+    .out_i    (),
+    .out_q    (),
+    .next_i   (stage2_next_i),
+    .next_q   (stage2_next_q),
     .out_sign (sign2)
   );
 
+  // STAGE 2 COPIES
+  // The stage register is kept here, one copy per multiplier part, so the
+  // butterfly's own output register is left open.
+  for (genvar copy = 0; copy < STAGE_COPIES; copy++) begin : g_stage2
+    (* keep *)
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        clone_fft_stage2_i_q[copy] <= '0;
+        clone_fft_stage2_q_q[copy] <= '0;
+      end else begin
+        for (int bit_index = 0; bit_index < 14; bit_index++) begin
+          if (clone_fft_enable_q[((BASE_STAGE2 + 28 * copy + bit_index) * ENABLE_COPIES) / ENABLE_TOTAL]) begin
+            clone_fft_stage2_i_q[copy][bit_index] <= stage2_next_i[bit_index];
+          end
+          if (clone_fft_enable_q[((BASE_STAGE2 + 28 * copy + 14 + bit_index) * ENABLE_COPIES) / ENABLE_TOTAL]) begin
+            clone_fft_stage2_q_q[copy][bit_index] <= stage2_next_q[bit_index];
+          end
+        end
+      end
+    end
+  end
+
   evm_fft_twiddle #(
     .WIDTH         (15),
-    .COPIES        (TWIDDLE_COPIES),
+    .COPIES        (TWIDDLE64_COPIES),
+    .DATA_COPIES   (STAGE_COPIES),
+    .SIGN_COPIES   (SIGN_COPIES),
     .ENABLE_COPIES (ENABLE_COPIES),
     .ENABLE_BASE   (BASE_W64),
     .ENABLE_TOTAL  (ENABLE_TOTAL)
@@ -496,8 +566,8 @@ module evm_fft #(
     .reset_n     (reset_n),
     .enable      (clone_fft_enable_q),
     .coefficient (coefficient64),
-    .in_i        (stage2_i),
-    .in_q        (stage2_q),
+    .in_i        (clone_fft_stage2_i_q),
+    .in_q        (clone_fft_stage2_q_q),
     .in_sign     (sign2),
     .out_i       (twiddled64_i),
     .out_q       (twiddled64_q)
@@ -521,6 +591,8 @@ module evm_fft #(
     .in_q     (twiddled64_q),
     .out_i    (stage3_i),
     .out_q    (stage3_q),
+    .next_i   (),
+    .next_q   (),
     .out_sign ()
   );
 
@@ -528,7 +600,7 @@ module evm_fft #(
     .WIDTH         (17),
     .DELAY         (4),
     .ROTATE        (1'b1),
-    .SIGN_COPIES   (2),
+    .SIGN_COPIES   (SIGN_COPIES),
     .SELECT_COPIES (SELECT_COPIES),
     .ENABLE_COPIES (ENABLE_COPIES),
     .ENABLE_BASE   (BASE_BF4),
@@ -541,14 +613,38 @@ module evm_fft #(
     .rotate   (rotate4),
     .in_i     (stage3_i),
     .in_q     (stage3_q),
-    .out_i    (stage4_i),
-    .out_q    (stage4_q),
+    .out_i    (),
+    .out_q    (),
+    .next_i   (stage4_next_i),
+    .next_q   (stage4_next_q),
     .out_sign (sign4)
   );
 
+  // STAGE 4 COPIES
+  for (genvar copy = 0; copy < STAGE_COPIES; copy++) begin : g_stage4
+    (* keep *)
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        clone_fft_stage4_i_q[copy] <= '0;
+        clone_fft_stage4_q_q[copy] <= '0;
+      end else begin
+        for (int bit_index = 0; bit_index < 17; bit_index++) begin
+          if (clone_fft_enable_q[((BASE_STAGE4 + 34 * copy + bit_index) * ENABLE_COPIES) / ENABLE_TOTAL]) begin
+            clone_fft_stage4_i_q[copy][bit_index] <= stage4_next_i[bit_index];
+          end
+          if (clone_fft_enable_q[((BASE_STAGE4 + 34 * copy + 17 + bit_index) * ENABLE_COPIES) / ENABLE_TOTAL]) begin
+            clone_fft_stage4_q_q[copy][bit_index] <= stage4_next_q[bit_index];
+          end
+        end
+      end
+    end
+  end
+
   evm_fft_twiddle #(
     .WIDTH         (18),
-    .COPIES        (TWIDDLE_COPIES),
+    .COPIES        (TWIDDLE16_COPIES),
+    .DATA_COPIES   (STAGE_COPIES),
+    .SIGN_COPIES   (SIGN_COPIES),
     .ENABLE_COPIES (ENABLE_COPIES),
     .ENABLE_BASE   (BASE_W16),
     .ENABLE_TOTAL  (ENABLE_TOTAL)
@@ -557,8 +653,8 @@ module evm_fft #(
     .reset_n     (reset_n),
     .enable      (clone_fft_enable_q),
     .coefficient (coefficient16),
-    .in_i        (stage4_i),
-    .in_q        (stage4_q),
+    .in_i        (clone_fft_stage4_i_q),
+    .in_q        (clone_fft_stage4_q_q),
     .in_sign     (sign4),
     .out_i       (twiddled16_i),
     .out_q       (twiddled16_q)
@@ -582,6 +678,8 @@ module evm_fft #(
     .in_q     (twiddled16_q),
     .out_i    (stage5_i),
     .out_q    (stage5_q),
+    .next_i   (),
+    .next_q   (),
     .out_sign ()
   );
 
@@ -603,6 +701,8 @@ module evm_fft #(
     .in_q     (stage5_q),
     .out_i    (stage6_i),
     .out_q    (stage6_q),
+    .next_i   (),
+    .next_q   (),
     .out_sign ()
   );
 
@@ -652,10 +752,10 @@ module evm_fft #(
       final_q <= 1'b0;
       drain_done <= 1'b0;
     end else begin
-      out_valid <= emit & ~frame_start & ~restart_q;
-      final_q <= emit & ~frame_start & ~restart_q & (block_q == last_block_q) & (position_q == 6'd63);
+      out_valid <= emit & ~frame_start & ~clone_fft_restart_q[0];
+      final_q <= emit & ~frame_start & ~clone_fft_restart_q[0] & (block_q == last_block_q) & (position_q == 6'd63);
       drain_done <= final_q & ~frame_start;
-      if (restart_q) begin
+      if (clone_fft_restart_q[RESTART_COPIES-1]) begin
         lead_q <= '0;
         position_q <= '0;
         block_q <= '0;

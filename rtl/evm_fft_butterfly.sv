@@ -18,11 +18,16 @@ module evm_fft_butterfly #(
   input  logic signed [WIDTH-2:0]  in_q,
   output logic signed [WIDTH-1:0]  out_i,
   output logic signed [WIDTH-1:0]  out_q,
+  output logic signed [WIDTH-1:0]  next_i,        // value the output register takes on its enable
+  output logic signed [WIDTH-1:0]  next_q,
   output logic [SIGN_COPIES:0][1:0] out_sign      // I and Q sign bits, copy 0 is the output
 );
 
   // Every flop bit has its own enable load, numbered across the unit, and the
-  // loads are spread evenly over the enable copies.
+  // loads are spread evenly over the enable copies. The output register comes
+  // last, so a parent that keeps it in copies can take over its numbers.
+  localparam int OUTPUT_LOAD = 2 * WIDTH * DELAY + 2 * SIGN_COPIES;
+
   function automatic int enable_copy(input int load);
     return ((ENABLE_BASE + load) * ENABLE_COPIES) / ENABLE_TOTAL;
   endfunction
@@ -102,6 +107,9 @@ module evm_fft_butterfly #(
     assign feedback_q[bit_index] = compute[COPY_FEEDBACK_Q] ? lower_q[bit_index] : in_q[INPUT_BIT];
   end
 
+  assign next_i = result_i;
+  assign next_q = result_q;
+
   // DELAY LINE AND OUTPUT REGISTER
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -127,10 +135,10 @@ module evm_fft_butterfly #(
             line_q[word][bit_index] <= line_q[word-1][bit_index];
           end
         end
-        if (enable[enable_copy(2 * WIDTH * DELAY + bit_index)]) begin
+        if (enable[enable_copy(OUTPUT_LOAD + bit_index)]) begin
           out_i[bit_index] <= result_i[bit_index];
         end
-        if (enable[enable_copy(2 * WIDTH * DELAY + WIDTH + bit_index)]) begin
+        if (enable[enable_copy(OUTPUT_LOAD + WIDTH + bit_index)]) begin
           out_q[bit_index] <= result_q[bit_index];
         end
       end
@@ -146,7 +154,7 @@ module evm_fft_butterfly #(
     (* keep *) logic [1:0] clone_fft_sign_q;
 
     for (genvar part = 0; part < 2; part++) begin : g_part
-      localparam int LOAD = 2 * WIDTH * (DELAY + 1) + 2 * (copy - 1) + part;
+      localparam int LOAD = 2 * WIDTH * DELAY + 2 * (copy - 1) + part;
 
       (* keep *)
       always_ff @(posedge clk or negedge reset_n) begin

@@ -2,24 +2,27 @@
 module evm_fft_twiddle #(
   parameter int WIDTH = 15,          // output width, one bit above the input
   parameter int COPIES = 1,          // coefficient register copies
+  parameter int DATA_COPIES = 1,     // input register copies
+  parameter int SIGN_COPIES = 2,     // extra copies of the input sign bits, up to two a part
   parameter int ENABLE_COPIES = 1,
   parameter int ENABLE_BASE = 0,
   parameter int ENABLE_TOTAL = 1
 ) (
-  input  logic                         clk,
-  input  logic                         reset_n,
-  input  logic [ENABLE_COPIES-1:0]     enable,
-  input  logic [COPIES-1:0][47:0]      coefficient,  // Booth digits, sine 47:24, cosine 23:0
-  input  logic signed [WIDTH-2:0]      in_i,
-  input  logic signed [WIDTH-2:0]      in_q,
-  input  logic [2:0][1:0]              in_sign,      // input sign bits {Q, I}, copy 0 is the input
-  output logic signed [WIDTH-1:0]      out_i,
-  output logic signed [WIDTH-1:0]      out_q
+  input  logic                              clk,
+  input  logic                              reset_n,
+  input  logic [ENABLE_COPIES-1:0]          enable,
+  input  logic [COPIES-1:0][47:0]           coefficient,  // Booth digits, sine 47:24, cosine 23:0
+  input  logic [DATA_COPIES-1:0][WIDTH-2:0] in_i,
+  input  logic [DATA_COPIES-1:0][WIDTH-2:0] in_q,
+  input  logic [SIGN_COPIES:0][1:0]         in_sign,      // input sign bits {Q, I}, copy 0 is the input
+  output logic signed [WIDTH-1:0]           out_i,
+  output logic signed [WIDTH-1:0]           out_q
 );
 
   localparam int DATA = WIDTH - 1;
   localparam int TOTAL = WIDTH + 14;   // product bits kept, the result fits so the rest wraps
   localparam int ROWS = 19;
+  localparam int HALF = (DATA + 1) / 2; // row bits below this come from the lower coefficient copy
 
   function automatic int enable_copy(input int load);
     return ((ENABLE_BASE + load) * ENABLE_COPIES) / ENABLE_TOTAL;
@@ -27,22 +30,27 @@ module evm_fft_twiddle #(
 
   // Row of digit k, {neg, two, one}, weight 4^k. The sign bit is inverted and
   // its weight moved into the constant row, so rows need no sign extension.
+  // The low and high ends of the row take the digit from separate copies.
   function automatic logic [TOTAL-1:0] booth_row(
     input logic signed [DATA-1:0] data,
     input logic                   sign,
-    input logic [2:0]             digit,
+    input logic [2:0]             low_digit,
+    input logic [2:0]             high_digit,
     input logic                   negate,
     input int                     k
   );
     logic [DATA:0] partial;
     logic [TOTAL-1:0] row;
+    logic [2:0] digit;
     logic upper;
     logic lower;
     for (int j = 0; j < DATA; j++) begin
+      digit = j < HALF ? low_digit : high_digit;
       upper = data[j];
       lower = j > 0 ? data[j-1] : 1'b0;
       partial[j] = ((digit[0] & upper) | (digit[1] & lower)) ^ digit[2] ^ negate;
     end
+    digit = high_digit;
     partial[DATA] = ~(((digit[0] | digit[1]) & sign) ^ digit[2] ^ negate);
     row = '0;
     for (int j = 0; j <= DATA; j++) begin
@@ -106,26 +114,32 @@ module evm_fft_twiddle #(
 
   // PARTIAL PRODUCTS
   // Real part I C - Q S, imaginary part I S + Q C, each tree from its own
-  // coefficient copy.
+  // input copy and its own coefficient copies.
   for (genvar part = 0; part < 2; part++) begin : g_part
-    localparam int COPY = (part * COPIES) / 2;
+    localparam int LOW_COPY = (2 * part * COPIES) / 4;
+    localparam int HIGH_COPY = ((2 * part + 1) * COPIES) / 4;
+    localparam int DATA_COPY = (part * DATA_COPIES) / 2;
 
-    logic [23:0] cosine;
-    logic [23:0] sine;
-    logic [23:0] first;
-    logic [23:0] second;
+    logic [1:0][23:0] cosine;
+    logic [1:0][23:0] sine;
+    logic [1:0][23:0] first;
+    logic [1:0][23:0] second;
 
-    assign cosine = coefficient[COPY][23:0];
-    assign sine = coefficient[COPY][47:24];
+    assign cosine[0] = coefficient[LOW_COPY][23:0];
+    assign sine[0] = coefficient[LOW_COPY][47:24];
+    assign cosine[1] = coefficient[HIGH_COPY][23:0];
+    assign sine[1] = coefficient[HIGH_COPY][47:24];
     assign first = part == 0 ? cosine : sine;
     assign second = part == 0 ? sine : cosine;
 
     for (genvar k = 0; k < 8; k++) begin : g_digit
-      assign rows[part][2*k] = booth_row(in_i, in_sign[1+part][0], first[3*k+:3], 1'b0, k);
-      assign rows[part][2*k+1] = booth_row(in_q, in_sign[1+part][1], second[3*k+:3], part == 0, k);
+      localparam int SIGN_COPY = 1 + ((2 * part + k / 4) * SIGN_COPIES) / 4;
+
+      assign rows[part][2*k] = booth_row(in_i[DATA_COPY], in_sign[SIGN_COPY][0], first[0][3*k+:3], first[1][3*k+:3], 1'b0, k);
+      assign rows[part][2*k+1] = booth_row(in_q[DATA_COPY], in_sign[SIGN_COPY][1], second[0][3*k+:3], second[1][3*k+:3], part == 0, k);
     end
-    assign rows[part][16] = negative_row(first, 1'b0);
-    assign rows[part][17] = negative_row(second, part == 0);
+    assign rows[part][16] = negative_row(first[1], 1'b0);
+    assign rows[part][17] = negative_row(second[1], part == 0);
     assign rows[part][18] = constant_row();
 
     evm_fft_compressor #(
