@@ -1,6 +1,7 @@
 // Pipelined vectoring CORDIC giving the angle of a vector in binary angle units.
 module evm_cordic #(
-  parameter int TAG_WIDTH = 1
+  parameter int TAG_WIDTH = 1,
+  parameter int TAG_COPIES = 1  // copies of the output tag
 ) (
   input  logic                 clk,
   input  logic                 reset_n,
@@ -10,7 +11,7 @@ module evm_cordic #(
   input  logic [TAG_WIDTH-1:0] in_tag,
   output logic                 out_valid,
   output logic [15:0]          angle,      // 65536 to a turn
-  output logic [TAG_WIDTH-1:0] out_tag
+  output logic [TAG_COPIES-1:0][TAG_WIDTH-1:0] out_tag
 );
 
   // Fourteen iterations, two a stage after the first. x never falls below 0
@@ -236,16 +237,20 @@ module evm_cordic #(
     end
   end
 
+  (* keep *) logic [TAG_COPIES-1:0][TAG_WIDTH-1:0] clone_angle_label_q;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       out_valid <= 1'b0;
       angle <= '0;
-      out_tag <= '0;
+      clone_angle_label_q <= '0;
     end else begin
       out_valid <= stage[STAGES - 1].valid;
       angle <= step_sum;
-      out_tag <= stage[STAGES - 1].tag;
+      clone_angle_label_q <= {TAG_COPIES{stage[STAGES - 1].tag}};
     end
   end
+
+  assign out_tag = clone_angle_label_q;
 
 endmodule

@@ -1,11 +1,15 @@
 // Magnitudes and signs of cosine and sine in Q14 of an angle index folded into its octant, from an eighth-wave table.
-module evm_sincos_table (
-  input  logic [1:0]  quadrant,          // index bits 9:8, 1024 steps to a turn
-  input  logic        mirrored,          // index bit 7, the step counts back from the end of the quadrant
-  input  logic [7:0]  step,              // index bits 7:0 for an unmirrored index, else 256 less them
-  output logic [14:0] cosine_magnitude,
-  output logic [14:0] sine_magnitude,
-  output logic [1:0]  negative           // cosine in bit 1, sine in bit 0
+module evm_sincos_table #(
+  parameter int STEP_COPIES = 1,  // copies of the step, each serving a slice of the magnitude bits
+  parameter int FOLD_COPIES = 1   // copies of the odd and mirrored bits, the same
+) (
+  input  logic                        half,              // index bit 9, 1024 steps to a turn
+  input  logic [FOLD_COPIES-1:0]      odd,               // index bit 8
+  input  logic [FOLD_COPIES-1:0]      mirrored,          // index bit 7, the step counts back from the end of the quadrant
+  input  logic [STEP_COPIES-1:0][7:0] step,              // index bits 7:0 for an unmirrored index, else 256 less them
+  output logic [14:0]                 cosine_magnitude,
+  output logic [14:0]                 sine_magnitude,
+  output logic [1:0]                  negative           // cosine in bit 1, sine in bit 0
 );
 
   // round(16384 sin(2 pi t / 1024)) for t = 0 to 128, entry 128 first
@@ -55,19 +59,24 @@ module evm_sincos_table (
   logic [14:0] rising;
   logic [14:0] falling;
 
-  // OCTANT
+  // OCTANT AND QUADRANT
 
   // rising = round(16384 sin(2 pi t / 1024)) and falling the same at 256 - t,
   // for the index bits t = 7:0
-  assign low = LOW[step];
-  assign high = HIGH[step];
-  assign rising = mirrored ? high : low;
-  assign falling = mirrored ? low : high;
+  for (genvar b = 0; b < 15; b++) begin : g_bit
+    localparam int STEP_COPY = b * STEP_COPIES / 15;
+    localparam int FOLD_COPY = b * FOLD_COPIES / 15;
 
-  // QUADRANT
+    assign low[b] = LOW[step[STEP_COPY]][b];
+    assign high[b] = HIGH[step[STEP_COPY]][b];
+    assign rising[b] = mirrored[FOLD_COPY] ? high[b] : low[b];
+    assign falling[b] = mirrored[FOLD_COPY] ? low[b] : high[b];
 
-  assign sine_magnitude = quadrant[0] ? falling : rising;
-  assign cosine_magnitude = quadrant[0] ? rising : falling;
-  assign negative = {quadrant[1] ^ quadrant[0], quadrant[1]};
+    // quadrant fold
+    assign sine_magnitude[b] = odd[FOLD_COPY] ? falling[b] : rising[b];
+    assign cosine_magnitude[b] = odd[FOLD_COPY] ? rising[b] : falling[b];
+  end
+
+  assign negative = {half ^ odd[0], half};
 
 endmodule

@@ -1,7 +1,7 @@
 // Pilot tracker: common phase and slope per symbol, and the angle of each bin slot.
 module evm_tracker #(
-  parameter int ANGLE_COPIES = 2,            // copies of the cosine and sine registers
-  parameter int PILOT_COEFFICIENT_COPIES = 1 // copies of the pilot coefficient register, 17 loads each
+  parameter int ANGLE_COPIES = 2,  // copies of the cosine and sine registers
+  parameter bit ONE_COPY = 1'b0    // one copy per clone group, for the clone report
 ) (
   input  logic                          clk,
   input  logic                          reset_n,
@@ -71,6 +71,16 @@ module evm_tracker #(
   pilot_tag_t pilot_tag [0:2];
   logic       polarity_negative;
 
+  // The E2 tag steers the coefficient and pilot word muxes, so its valid,
+  // select and high fields have copies, each serving a slice of the bits.
+  localparam int PILOT_VALID_COPIES = ONE_COPY ? 1 : 8;
+  localparam int PILOT_SELECT_COPIES = ONE_COPY ? 1 : 16;
+  localparam int PILOT_HIGH_COPIES = ONE_COPY ? 1 : 4;
+
+  (* keep *) logic [PILOT_VALID_COPIES-1:0]       clone_pilot_valid_q;
+  (* keep *) logic [PILOT_SELECT_COPIES-1:0][2:0] clone_pilot_select_q;  // averaged and index
+  (* keep *) logic [PILOT_HIGH_COPIES-1:0]        clone_pilot_high_q;
+
   evm_pilot_polarity u_polarity (
     .symbol   (track_symbol),
     .negative (polarity_negative)
@@ -91,10 +101,34 @@ module evm_tracker #(
       for (int n = 0; n < 3; n++) begin
         pilot_tag[n] <= '0;
       end
+      clone_pilot_select_q <= '0;
     end else begin
       pilot_tag[0] <= pilot_slot;
       pilot_tag[1] <= pilot_tag[0];
       pilot_tag[2] <= pilot_tag[1];
+      clone_pilot_select_q <= {PILOT_SELECT_COPIES{pilot_tag[1].averaged, pilot_tag[1].index}};
+    end
+  end
+
+  // Copies of one bit get a process each, because synthesis narrows a register
+  // of identical bits to one flop, keep or not.
+  for (genvar c = 0; c < PILOT_VALID_COPIES; c++) begin : g_pilot_valid
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        clone_pilot_valid_q[c] <= 1'b0;
+      end else begin
+        clone_pilot_valid_q[c] <= pilot_tag[1].valid;
+      end
+    end
+  end
+
+  for (genvar c = 0; c < PILOT_HIGH_COPIES; c++) begin : g_pilot_high
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        clone_pilot_high_q[c] <= 1'b0;
+      end else begin
+        clone_pilot_high_q[c] <= pilot_tag[1].high;
+      end
     end
   end
 
@@ -104,23 +138,38 @@ module evm_tracker #(
   // real part first, which relies on pilot reads being at least two cycles
   // apart. The coefficient register swaps its halves for the imaginary part.
   // A pilot whose reference is -1 is negated through the Booth digits.
-  logic [PILOT_COEFFICIENT_COPIES-1:0][31:0] clone_pilot_coefficient_q;
+  localparam int PILOT_COEFFICIENT_COPIES = ONE_COPY ? 1 : 1;  // 17 loads a bit
+  localparam int EQUALIZE_REAL_COPIES = ONE_COPY ? 1 : 2;
+  localparam int EQUALIZE_DONE_COPIES = ONE_COPY ? 1 : 3;
+
+  (* keep *) logic [PILOT_COEFFICIENT_COPIES-1:0][31:0] clone_pilot_coefficient_q;
+  (* keep *) logic [EQUALIZE_REAL_COPIES-1:0]           clone_equalize_real_q;  // E5 bit of the valid chain
+  (* keep *) logic [EQUALIZE_DONE_COPIES-1:0]           clone_equalize_done_q;  // E6 bit of the valid chain
+  logic [31:0]     pilot_selected;
+  logic [31:0]     pilot_load;
   logic [31:0]     pilot_value;
   logic            pilot_negative;
-  logic [3:0]      equalize_valid;  // bit n set in the cycle after edge E(3 + n)
+  logic [1:0]      equalize_valid;  // bit n set in the cycle after edge E(3 + n)
   logic [3:0][2:0] equalize_label;  // pilot index and symbol parity
 
-  // Copies for fanout carry keep on their process, which reaches the flops.
-  (* keep *)
+  always_comb begin
+    for (int b = 0; b < 32; b++) begin
+      pilot_selected[b] = pilot_coefficient[clone_pilot_select_q[b * PILOT_SELECT_COPIES / 32][2]][clone_pilot_select_q[b * PILOT_SELECT_COPIES / 32][1:0]][b];
+      pilot_load[b] = clone_pilot_valid_q[b * PILOT_VALID_COPIES / 32];
+    end
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       clone_pilot_coefficient_q <= '0;
     end else begin
       for (int c = 0; c < PILOT_COEFFICIENT_COPIES; c++) begin
-        if (pilot_tag[2].valid) begin
-          clone_pilot_coefficient_q[c] <= pilot_coefficient[pilot_tag[2].averaged][pilot_tag[2].index];
-        end else begin
-          clone_pilot_coefficient_q[c] <= {clone_pilot_coefficient_q[c][15:0], clone_pilot_coefficient_q[c][31:16]};
+        for (int b = 0; b < 32; b++) begin
+          if (pilot_load[b]) begin
+            clone_pilot_coefficient_q[c][b] <= pilot_selected[b];
+          end else begin
+            clone_pilot_coefficient_q[c][b] <= clone_pilot_coefficient_q[c][(b + 16) % 32];
+          end
         end
       end
     end
@@ -133,12 +182,36 @@ module evm_tracker #(
       equalize_valid <= '0;
       equalize_label <= '0;
     end else begin
+      for (int b = 0; b < 32; b++) begin
+        if (pilot_load[b]) begin
+          pilot_value[b] <= clone_pilot_high_q[b * PILOT_HIGH_COPIES / 32] ? track_word_data[32 + b] : track_word_data[b];
+        end
+      end
       if (pilot_tag[2].valid) begin
-        pilot_value <= pilot_tag[2].high ? track_word_data[63:32] : track_word_data[31:0];
         pilot_negative <= pilot_tag[2].negative;
       end
-      equalize_valid <= {equalize_valid[2:0], pilot_tag[2].valid};
+      equalize_valid <= {equalize_valid[0], pilot_tag[2].valid};
       equalize_label <= {equalize_label[2:0], pilot_tag[2].index, pilot_tag[2].parity};
+    end
+  end
+
+  for (genvar c = 0; c < EQUALIZE_REAL_COPIES; c++) begin : g_equalize_real
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        clone_equalize_real_q[c] <= 1'b0;
+      end else begin
+        clone_equalize_real_q[c] <= equalize_valid[1];
+      end
+    end
+  end
+
+  for (genvar c = 0; c < EQUALIZE_DONE_COPIES; c++) begin : g_equalize_done
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        clone_equalize_done_q[c] <= 1'b0;
+      end else begin
+        clone_equalize_done_q[c] <= clone_equalize_real_q[c % EQUALIZE_REAL_COPIES];
+      end
     end
   end
 
@@ -190,26 +263,35 @@ module evm_tracker #(
       pilot_i <= '0;
       pilot_q <= '0;
     end else begin
-      if (equalize_valid[2]) begin
-        pilot_real <= rounded;
+      for (int b = 0; b < 16; b++) begin
+        if (clone_equalize_real_q[b * EQUALIZE_REAL_COPIES / 16]) begin
+          pilot_real[b] <= rounded[b];
+        end
       end
-      pilot_valid <= equalize_valid[3];
+      pilot_valid <= clone_equalize_done_q[0];
       pilot_label <= equalize_label[3];
-      if (equalize_valid[3]) begin
-        pilot_i <= pilot_real;
-        pilot_q <= rounded;
+      for (int b = 0; b < 16; b++) begin
+        if (clone_equalize_done_q[b * EQUALIZE_DONE_COPIES / 16]) begin
+          pilot_i[b] <= pilot_real[b];
+          pilot_q[b] <= rounded[b];
+        end
       end
     end
   end
 
   // PILOT ANGLES, E8 TO E15
 
-  logic        angle_valid;
-  logic [15:0] angle;
-  logic [2:0]  angle_label;
+  // The pilot label steers wide muxes in three consecutive stages. Each stage
+  // has the same number of copies, and copy c loads copy c of the next.
+  localparam int LABEL_COPIES = ONE_COPY ? 1 : 4;
+
+  logic                         angle_valid;
+  logic [15:0]                  angle;
+  logic [LABEL_COPIES-1:0][2:0] clone_angle_label_q;  // registered in the CORDIC
 
   evm_cordic #(
-    .TAG_WIDTH (3)
+    .TAG_WIDTH  (3),
+    .TAG_COPIES (LABEL_COPIES)
   ) u_cordic (
     .clk       (clk),
     .reset_n   (reset_n),
@@ -219,7 +301,7 @@ module evm_tracker #(
     .in_tag    (pilot_label),
     .out_valid (angle_valid),
     .angle     (angle),
-    .out_tag   (angle_label)
+    .out_tag   (clone_angle_label_q)
   );
 
   // RELATIVE ANGLE, E16
@@ -229,19 +311,27 @@ module evm_tracker #(
   // The symbol before is taken from the other entry, which pass_start clears.
   logic [1:0][15:0] phase;
   logic [1:0][19:0] slope;
+  logic [15:0]      angle_before;
   logic             relative_valid;
   logic [15:0]      relative;
-  logic [2:0]       relative_label;
+
+  (* keep *) logic [LABEL_COPIES-1:0][2:0] clone_relative_label_q;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      angle_before[i] = phase[~clone_angle_label_q[i * LABEL_COPIES / 16][0]][i];
+    end
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       relative_valid <= 1'b0;
       relative <= '0;
-      relative_label <= '0;
+      clone_relative_label_q <= '0;
     end else begin
       relative_valid <= angle_valid;
-      relative <= angle - phase[~angle_label[0]];
-      relative_label <= angle_label;
+      relative <= angle - angle_before;
+      clone_relative_label_q <= clone_angle_label_q;
     end
   end
 
@@ -253,40 +343,55 @@ module evm_tracker #(
   logic signed [21:0] moment_sum;
   logic signed [21:0] moment_base;
   logic               sums_done;
-  logic               sums_parity;
+
+  (* keep *) logic [LABEL_COPIES-1:0] clone_sums_parity_q;
 
   // The subcarrier weight is formed from shifted rows, 7 r = 8 r - r and
   // 21 r = 16 r + 4 r + r, with a subtracted row inverted and its +1 in the
   // last row, so that the multiply folds into the accumulation.
-  always_comb begin
-    logic signed [21:0] r;
-    r = 22'(signed'(relative));
-    case (relative_label[2:1])
+  function automatic logic [3:0][21:0] weigh(input logic signed [21:0] r, input logic [1:0] index);
+    logic [3:0][21:0] rows;
+    case (index)
       2'd0: begin
-        weighted_rows[0] = r <<< 3;
-        weighted_rows[1] = ~r;
-        weighted_rows[2] = '0;
-        weighted_rows[3] = 22'sd1;
+        rows[0] = r <<< 3;
+        rows[1] = ~r;
+        rows[2] = '0;
+        rows[3] = 22'sd1;
       end
       2'd1: begin
-        weighted_rows[0] = r <<< 4;
-        weighted_rows[1] = r <<< 2;
-        weighted_rows[2] = r;
-        weighted_rows[3] = '0;
+        rows[0] = r <<< 4;
+        rows[1] = r <<< 2;
+        rows[2] = r;
+        rows[3] = '0;
       end
       2'd2: begin
-        weighted_rows[0] = ~(r <<< 4);
-        weighted_rows[1] = ~(r <<< 2);
-        weighted_rows[2] = ~r;
-        weighted_rows[3] = 22'sd3;
+        rows[0] = ~(r <<< 4);
+        rows[1] = ~(r <<< 2);
+        rows[2] = ~r;
+        rows[3] = 22'sd3;
       end
       default: begin
-        weighted_rows[0] = ~(r <<< 3);
-        weighted_rows[1] = r;
-        weighted_rows[2] = '0;
-        weighted_rows[3] = 22'sd1;
+        rows[0] = ~(r <<< 3);
+        rows[1] = r;
+        rows[2] = '0;
+        rows[3] = 22'sd1;
       end
     endcase
+    return rows;
+  endfunction
+
+  // label copy c chooses the rows for its slice of the bits
+  logic [LABEL_COPIES-1:0][3:0][21:0] rows_by_copy;
+
+  always_comb begin
+    for (int c = 0; c < LABEL_COPIES; c++) begin
+      rows_by_copy[c] = weigh(22'(signed'(relative)), clone_relative_label_q[c][2:1]);
+    end
+    for (int n = 0; n < 4; n++) begin
+      for (int i = 0; i < 22; i++) begin
+        weighted_rows[n][i] = rows_by_copy[i * LABEL_COPIES / 22][n][i];
+      end
+    end
   end
 
   assign moment_base = (pilot_count == 2'd0) ? 22'sd0 : moment_sum;
@@ -320,7 +425,7 @@ module evm_tracker #(
       angle_sum <= '0;
       moment_sum <= '0;
       sums_done <= 1'b0;
-      sums_parity <= 1'b0;
+      clone_sums_parity_q <= '0;
     end else if (pass_start) begin
       pilot_count <= '0;
       sums_done <= 1'b0;
@@ -328,7 +433,9 @@ module evm_tracker #(
       sums_done <= relative_valid & (pilot_count == 2'd3);
       if (relative_valid) begin
         pilot_count <= pilot_count + 2'd1;
-        sums_parity <= relative_label[0];
+        for (int c = 0; c < LABEL_COPIES; c++) begin
+          clone_sums_parity_q[c] <= clone_relative_label_q[c][0];
+        end
         moment_sum <= moment_next;
         if (pilot_count == 2'd0) begin
           angle_sum <= 18'(signed'(relative));
@@ -347,6 +454,13 @@ module evm_tracker #(
   logic signed [32:0] fit_moment;  // 1070 x moment, 2^20 / 980 in Q0
   logic signed [17:0] phase_step;
   logic signed [32:0] slope_rounded;
+  logic [15:0]        phase_before;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      phase_before[i] = phase[~clone_sums_parity_q[i * LABEL_COPIES / 16]][i];
+    end
+  end
 
   assign phase_step = (angle_sum + 18'sd1 + signed'({17'd0, angle_sum[2]})) >>> 2;
 
@@ -385,8 +499,8 @@ module evm_tracker #(
       fit_moment <= '0;
     end else begin
       fit_valid <= sums_done & ~pass_start;
-      fit_parity <= sums_parity;
-      fit_phase <= phase[~sums_parity] + phase_step[15:0];
+      fit_parity <= clone_sums_parity_q[0];
+      fit_phase <= phase_before + phase_step[15:0];
       fit_moment <= slope_product;
     end
   end
@@ -434,23 +548,32 @@ module evm_tracker #(
 
   // BIN ANGLE, E0 AND E1
 
-  logic signed [5:0]  angle_subcarrier;
+  // Subcarrier copies each take a slice of the columns of the theta rows, and
+  // table index copies a slice of the magnitude bits. The low magnitude bits
+  // take about 13 loads of each step bit, so the step has a copy for each.
+  localparam int SUBCARRIER_COPIES = ONE_COPY ? 1 : 2;
+  localparam int TABLE_STEP_COPIES = ONE_COPY ? 1 : 15;
+  localparam int TABLE_FOLD_COPIES = ONE_COPY ? 1 : 3;
+
+  (* keep *) logic [SUBCARRIER_COPIES-1:0][5:0] clone_angle_subcarrier_q;
   logic [15:0]        angle_offset;  // phase + 32, the half step of the table index
   logic signed [19:0] angle_slope;
   logic [8:0]         low_product;
   logic [23:0]        theta_sum;
   logic [7:0]         octant_step;
-  logic [1:0]         table_quadrant;
-  logic               table_mirrored;
-  logic [7:0]         table_step;
+  logic               table_half;    // index bit 9
+
+  (* keep *) logic [TABLE_FOLD_COPIES-1:0]      clone_table_odd_q;  // index bit 8
+  (* keep *) logic [TABLE_FOLD_COPIES-1:0]      clone_table_mirrored_q;
+  (* keep *) logic [TABLE_STEP_COPIES-1:0][7:0] clone_table_step_q;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      angle_subcarrier <= '0;
+      clone_angle_subcarrier_q <= '0;
       angle_offset <= '0;
       angle_slope <= '0;
     end else begin
-      angle_subcarrier <= signed'({slot_half, slot_word});
+      clone_angle_subcarrier_q <= {SUBCARRIER_COPIES{slot_half, slot_word}};
       angle_offset <= phase[slot_symbol[0]] + 16'd32;
       angle_slope <= signed'(slope[slot_symbol[0]]);
     end
@@ -465,12 +588,19 @@ module evm_tracker #(
   logic [1:0][23:0] theta_saved;
   logic [1:0][8:0]  low_saved;
 
+  logic [5:0][23:0] slope_rows;
+
   always_comb begin
-    for (int j = 0; j < 5; j++) begin
-      theta_rows[j] = angle_subcarrier[j] ? 24'(angle_slope) << j : 24'd0;
+    for (int j = 0; j < 6; j++) begin
+      slope_rows[j] = 24'(angle_slope) << j;
     end
-    theta_rows[1][0] = angle_subcarrier[5];
-    theta_rows[5] = angle_subcarrier[5] ? ~(24'(angle_slope) << 5) : 24'd0;
+    for (int i = 0; i < 24; i++) begin
+      for (int j = 0; j < 5; j++) begin
+        theta_rows[j][i] = clone_angle_subcarrier_q[i * SUBCARRIER_COPIES / 24][j] & slope_rows[j][i];
+      end
+      theta_rows[5][i] = clone_angle_subcarrier_q[i * SUBCARRIER_COPIES / 24][5] & ~slope_rows[5][i];
+    end
+    theta_rows[1][0] = clone_angle_subcarrier_q[0][5];
     theta_rows[6] = {angle_offset, 8'd127};
   end
 
@@ -531,13 +661,23 @@ module evm_tracker #(
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      table_quadrant <= '0;
-      table_mirrored <= 1'b0;
-      table_step <= '0;
+      table_half <= 1'b0;
+      clone_table_step_q <= '0;
     end else begin
-      table_quadrant <= theta_sum[23:22];
-      table_mirrored <= theta_sum[21];
-      table_step <= octant_step;
+      table_half <= theta_sum[23];
+      clone_table_step_q <= {TABLE_STEP_COPIES{octant_step}};
+    end
+  end
+
+  for (genvar c = 0; c < TABLE_FOLD_COPIES; c++) begin : g_table_fold
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        clone_table_odd_q[c] <= 1'b0;
+        clone_table_mirrored_q[c] <= 1'b0;
+      end else begin
+        clone_table_odd_q[c] <= theta_sum[22];
+        clone_table_mirrored_q[c] <= theta_sum[21];
+      end
     end
   end
 
@@ -555,13 +695,17 @@ module evm_tracker #(
   logic [15:0] signed_cosine;
   logic [15:0] signed_sine;
 
-  logic [ANGLE_COPIES-1:0][15:0] clone_cosine_q;
-  logic [ANGLE_COPIES-1:0][15:0] clone_sine_q;
+  (* keep *) logic [ANGLE_COPIES-1:0][15:0] clone_cosine_q;
+  (* keep *) logic [ANGLE_COPIES-1:0][15:0] clone_sine_q;
 
-  evm_sincos_table u_table (
-    .quadrant         (table_quadrant),
-    .mirrored         (table_mirrored),
-    .step             (table_step),
+  evm_sincos_table #(
+    .STEP_COPIES (TABLE_STEP_COPIES),
+    .FOLD_COPIES (TABLE_FOLD_COPIES)
+  ) u_table (
+    .half             (table_half),
+    .odd              (clone_table_odd_q),
+    .mirrored         (clone_table_mirrored_q),
+    .step             (clone_table_step_q),
     .cosine_magnitude (table_cosine),
     .sine_magnitude   (table_sine),
     .negative         (table_signs)
@@ -606,7 +750,6 @@ module evm_tracker #(
     .carry_out  ()
   );
 
-  (* keep *)
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       clone_cosine_q <= '0;
