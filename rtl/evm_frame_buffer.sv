@@ -1,6 +1,7 @@
 // Frame buffer: data spectra in single-port banks, two bins a word.
 module evm_frame_buffer #(
-  parameter int FRAME_BANKS = 4
+  parameter int FRAME_BANKS = 4,
+  parameter bit ONE_COPY = 1'b0        // one copy per clone group, for the clone report
 ) (
   input  logic        clk,
   input  logic        reset_n,
@@ -27,6 +28,9 @@ module evm_frame_buffer #(
   output logic [63:0] lane_word,
   output logic [63:0] track_word_data
 );
+
+  localparam int BANK_READ_COPIES = ONE_COPY ? 1 : 5;
+  localparam int WORD_TAKE_COPIES = ONE_COPY ? 1 : 8;
 
   // WRITE PACKING
 
@@ -94,8 +98,9 @@ module evm_frame_buffer #(
   for (genvar b = 0; b < FRAME_BANKS; b++) begin : g_bank
     logic        write_hit;
     logic        read_hit;
-    logic        read_e1;
     logic [63:0] read_data;
+
+    (* keep *) logic [BANK_READ_COPIES-1:0] clone_bank_read_q;
 
     assign write_hit = write_valid & (write_bank == 3'(b));
     assign read_hit = read_enable & (read_bank == 3'(b));
@@ -109,14 +114,24 @@ module evm_frame_buffer #(
       .read_data  (read_data)
     );
 
+    for (genvar c = 0; c < BANK_READ_COPIES; c++) begin : g_clone_bank_read_q
+      always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+          clone_bank_read_q[c] <= 1'b0;
+        end else begin
+          clone_bank_read_q[c] <= read_hit & ~write_hit;
+        end
+      end
+    end
+
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
-        read_e1 <= 1'b0;
         capture[b] <= '0;
       end else begin
-        read_e1 <= read_hit & ~write_hit;
-        if (read_e1) begin
-          capture[b] <= read_data;
+        for (int i = 0; i < 64; i++) begin
+          if (clone_bank_read_q[i * BANK_READ_COPIES / 64]) begin
+            capture[b][i] <= read_data[i];
+          end
         end
       end
     end
@@ -127,8 +142,8 @@ module evm_frame_buffer #(
   logic       read_lane_e1;
   logic       read_track_e1;
   logic [2:0] read_bank_e1;
-  logic       read_lane_e2;
-  logic       read_track_e2;
+  (* keep *) logic [WORD_TAKE_COPIES-1:0] clone_lane_take_q;   // lane read at E2
+  (* keep *) logic [WORD_TAKE_COPIES-1:0] clone_track_take_q;  // tracker read at E2
   logic [2:0] lane_bank_e2;
   logic [2:0] track_bank_e2;
 
@@ -137,21 +152,31 @@ module evm_frame_buffer #(
       read_lane_e1 <= 1'b0;
       read_track_e1 <= 1'b0;
       read_bank_e1 <= '0;
-      read_lane_e2 <= 1'b0;
-      read_track_e2 <= 1'b0;
       lane_bank_e2 <= '0;
       track_bank_e2 <= '0;
     end else begin
       read_lane_e1 <= read_enable & ~read_tracker;
       read_track_e1 <= read_enable & read_tracker;
       read_bank_e1 <= read_bank;
-      read_lane_e2 <= read_lane_e1;
-      read_track_e2 <= read_track_e1;
       if (read_lane_e1) begin
         lane_bank_e2 <= read_bank_e1;
       end
       if (read_track_e1) begin
         track_bank_e2 <= read_bank_e1;
+      end
+    end
+  end
+
+  // Each copy has its own process, so that synthesis does not fold the copies
+  // into one flop as a sign extension.
+  for (genvar c = 0; c < WORD_TAKE_COPIES; c++) begin : g_clone_take_q
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        clone_lane_take_q[c] <= 1'b0;
+        clone_track_take_q[c] <= 1'b0;
+      end else begin
+        clone_lane_take_q[c] <= read_lane_e1;
+        clone_track_take_q[c] <= read_track_e1;
       end
     end
   end
@@ -180,11 +205,13 @@ module evm_frame_buffer #(
       lane_word <= '0;
       track_word_data <= '0;
     end else begin
-      if (read_lane_e2) begin
-        lane_word <= lane_mux;
-      end
-      if (read_track_e2) begin
-        track_word_data <= track_mux;
+      for (int i = 0; i < 64; i++) begin
+        if (clone_lane_take_q[i * WORD_TAKE_COPIES / 64]) begin
+          lane_word[i] <= lane_mux[i];
+        end
+        if (clone_track_take_q[i * WORD_TAKE_COPIES / 64]) begin
+          track_word_data[i] <= track_mux[i];
+        end
       end
     end
   end
