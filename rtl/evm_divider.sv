@@ -1,5 +1,7 @@
 // Coefficient divider: exponent sweep, training and averaged divides, one bin every 16 cycles.
-module evm_divider (
+module evm_divider #(
+  parameter bit ONE_COPY = 1'b0        // one copy per clone group, for the clone report
+) (
   input  logic        clk,             // gated, running while busy
   input  logic        reset_n,
   input  logic        frame_start,
@@ -40,6 +42,12 @@ module evm_divider (
   localparam logic [5:0] LAST_PILOT = 6'd57;
   localparam logic [5:0] LAST_BIN = 6'd63;
 
+  localparam int PHASE_COPIES = ONE_COPY ? 1 : 6;
+  localparam int MULTIPLIER_COPIES = ONE_COPY ? 1 : 3;
+  localparam int EXPONENT_COPIES = ONE_COPY ? 1 : 6;
+  localparam int DIGIT_COPIES = ONE_COPY ? 1 : 2;
+  localparam int SIGN_COPIES = ONE_COPY ? 1 : 3;
+
   mode_t      mode;
   logic [3:0] phase;
   logic       sweeping;
@@ -47,21 +55,43 @@ module evm_divider (
   logic       averaging;
   logic [3:0] phase_next;
   logic       slot_start;
-  logic       digit_next;
-  logic [3:0] digit_next_index;
+  logic       power_slot_start;
   logic       weight_load;
 
+  // Copy 0 sequences the slots and copy 1 steers the power sum. Each axis takes
+  // its slot start from one copy and its digit controls from the next.
+  (* keep *) logic [PHASE_COPIES-1:0][3:0] clone_divider_phase_q;
+
+  assign phase = clone_divider_phase_q[0];
   assign sweeping = mode == SWEEP;
   assign dividing = (mode == TRAIN) | (mode == AVERAGE);
   assign averaging = mode == AVERAGE;
   assign slot_start = (sweeping | dividing) & (phase == 4'd0);
+  assign power_slot_start = (sweeping | dividing) & (clone_divider_phase_q[1 % PHASE_COPIES] == 4'd0);
 
   // Digits in phases 3 to 15, so that a product is complete at the next slot
   // start. A sweep slot skips phases 1 and 2 and takes 14 cycles.
   assign phase_next = (sweeping & (phase == 4'd0)) ? 4'd3 : phase + 4'd1;
-  assign digit_next = (sweeping | dividing) & (phase_next >= 4'd3);
-  assign digit_next_index = phase_next - 4'd3;
   assign weight_load = dividing & (phase == 4'd1);
+
+  // SLOT CONTROL OF THE AXES
+
+  logic [1:0]      axis_slot_start;
+  logic [1:0]      axis_digit_next;
+  logic [1:0][3:0] axis_digit_next_index;
+
+  for (genvar a = 0; a < 2; a++) begin : g_axis_control
+    logic [3:0] slot_phase;
+    logic [3:0] axis_phase;
+    logic [3:0] axis_phase_next;
+
+    assign slot_phase = clone_divider_phase_q[(2 * a + 2) % PHASE_COPIES];
+    assign axis_phase = clone_divider_phase_q[(2 * a + 3) % PHASE_COPIES];
+    assign axis_phase_next = (sweeping & (axis_phase == 4'd0)) ? 4'd3 : axis_phase + 4'd1;
+    assign axis_slot_start[a] = (sweeping | dividing) & (slot_phase == 4'd0);
+    assign axis_digit_next[a] = (sweeping | dividing) & (axis_phase_next >= 4'd3);
+    assign axis_digit_next_index[a] = axis_phase_next - 4'd3;
+  end
 
   // BIN ORDER
 
@@ -96,7 +126,7 @@ module evm_divider (
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       mode <= IDLE;
-      phase <= '0;
+      clone_divider_phase_q <= '0;
       issue_bin <= FIRST_BIN;
       issue_done <= 1'b1;
     end else if (frame_start) begin
@@ -104,36 +134,36 @@ module evm_divider (
       issue_done <= 1'b1;
     end else if (train_start) begin
       mode <= SWEEP;
-      phase <= 4'd14;
+      clone_divider_phase_q <= {PHASE_COPIES{4'd14}};
       issue_bin <= FIRST_BIN;
       issue_done <= 1'b0;
     end else if (average_start) begin
       mode <= AVERAGE;
-      phase <= 4'd15;
+      clone_divider_phase_q <= {PHASE_COPIES{4'd15}};
       issue_bin <= FIRST_BIN;
       issue_done <= 1'b0;
     end else begin
       case (mode)
         SWEEP: begin
-          phase <= phase_next;
+          clone_divider_phase_q <= {PHASE_COPIES{phase_next}};
           if (slot_start & issue_done) begin
             mode <= SCALE;
           end
         end
         SCALE: begin
           mode <= TRAIN;
-          phase <= 4'd15;
+          clone_divider_phase_q <= {PHASE_COPIES{4'd15}};
           issue_bin <= FIRST_BIN;
           issue_done <= 1'b0;
         end
         TRAIN, AVERAGE: begin
-          phase <= phase_next;
+          clone_divider_phase_q <= {PHASE_COPIES{phase_next}};
           if (last_write) begin
             mode <= IDLE;
           end
         end
         default: begin
-          phase <= '0;
+          clone_divider_phase_q <= '0;
         end
       endcase
       if (issue) begin
@@ -215,7 +245,8 @@ module evm_divider (
   logic [13:0] gain;
   logic [29:0] gain_shifted;           // of the bin in the weight stage
   logic [29:0] weight_high;
-  logic [14:0] weight_low;             // multiplier bits out, product bits in
+  logic [14:0] weight_low;             // multiplier bits out, product bits in, bit 0 read from its copies
+  logic [29:0] weight_addend;
   logic [30:0] weight_sum;
   logic [42:0] weight;
 
@@ -239,25 +270,48 @@ module evm_divider (
     .GROUP (3)
   ) u_weight_add (
     .a          ({1'b0, weight_high}),
-    .b          ({1'b0, gain_shifted & {30{weight_low[0]}}}),
+    .b          ({1'b0, weight_addend}),
     .carry_in   (1'b0),
     .carry_stop ('0),
     .sum        (weight_sum),
     .carry_out  ()
   );
 
+  (* keep *) logic [MULTIPLIER_COPIES-1:0]     clone_divider_multiplier_q;  // multiplier bit, weight_low[0]
+  (* keep *) logic [EXPONENT_COPIES-1:0][4:0] clone_divider_exponent_q;
+
+  for (genvar i = 0; i < 30; i++) begin : g_weight_addend
+    assign weight_addend[i] = gain_shifted[i] & clone_divider_multiplier_q[i * MULTIPLIER_COPIES / 30];
+  end
+
+  // Copy 0 of the exponent leaves the unit, the others drive slices of the shift.
+  localparam int SHIFT_COPIES = (EXPONENT_COPIES > 1) ? EXPONENT_COPIES - 1 : 1;
+
+  logic [29:0] gain_shift_next;
+
+  for (genvar i = 0; i < 30; i++) begin : g_gain_shift
+    localparam int COPY = EXPONENT_COPIES - SHIFT_COPIES + i * SHIFT_COPIES / 30;
+    logic [29:0] shifted;
+
+    assign shifted = 30'(gain) << clone_divider_exponent_q[COPY];
+    assign gain_shift_next[i] = shifted[i];
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       gain_shifted <= '0;
       weight_high <= '0;
       weight_low <= '0;
+      clone_divider_multiplier_q <= '0;
     end else if (weight_load) begin
-      gain_shifted <= 30'(gain) << exponent;
+      gain_shifted <= gain_shift_next;
       weight_high <= '0;
       weight_low <= averaging ? {sums_word[63:50], 1'b0} : 15'd16;
+      clone_divider_multiplier_q <= '0;
     end else begin
       weight_high <= weight_sum[30:1];
       weight_low <= {weight_sum[0], weight_low[14:1]};
+      clone_divider_multiplier_q <= {MULTIPLIER_COPIES{weight_low[1]}};
     end
   end
 
@@ -287,13 +341,15 @@ module evm_divider (
   assign correlation_q = averaging ? sums_word[49:25] : sums_word[56:32];
 
   evm_divider_axis #(
-    .NEGATE (1'b0)
+    .NEGATE       (1'b0),
+    .DIGIT_COPIES (DIGIT_COPIES),
+    .SIGN_COPIES  (SIGN_COPIES)
   ) u_axis_i (
     .clk              (clk),
     .reset_n          (reset_n),
-    .slot_start       (slot_start),
-    .digit_next       (digit_next),
-    .digit_next_index (digit_next_index),
+    .slot_start       (axis_slot_start[0]),
+    .digit_next       (axis_digit_next[0]),
+    .digit_next_index (axis_digit_next_index[0]),
     .correlation      (correlation_i),
     .weight           (weight),
     .power            (power_divide),
@@ -303,13 +359,15 @@ module evm_divider (
   );
 
   evm_divider_axis #(
-    .NEGATE (1'b1)
+    .NEGATE       (1'b1),
+    .DIGIT_COPIES (DIGIT_COPIES),
+    .SIGN_COPIES  (SIGN_COPIES)
   ) u_axis_q (
     .clk              (clk),
     .reset_n          (reset_n),
-    .slot_start       (slot_start),
-    .digit_next       (digit_next),
-    .digit_next_index (digit_next_index),
+    .slot_start       (axis_slot_start[1]),
+    .digit_next       (axis_digit_next[1]),
+    .digit_next_index (axis_digit_next_index[1]),
     .correlation      (correlation_q),
     .weight           (weight),
     .power            (power_divide),
@@ -358,7 +416,7 @@ module evm_divider (
       power_high <= '0;
       power_low <= '0;
     end else begin
-      power_high <= slot_start ? 26'd0 : power_sum[27:2];
+      power_high <= power_slot_start ? 26'd0 : power_sum[27:2];
       power_low <= {power_sum[1:0], power_low[25:2]};
     end
   end
@@ -366,7 +424,7 @@ module evm_divider (
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       power_divide <= '0;
-    end else if (slot_start) begin
+    end else if (power_slot_start) begin
       power_divide <= power;
     end
   end
@@ -389,7 +447,7 @@ module evm_divider (
       power_min <= '0;
     end else if (train_start) begin
       power_min <= '1;
-    end else if (sweeping & slot_start & product_valid & (power[33:0] < power_min)) begin
+    end else if (sweeping & power_slot_start & product_valid & (power[33:0] < power_min)) begin
       power_min <= power[33:0];
     end
   end
@@ -406,11 +464,13 @@ module evm_divider (
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      exponent <= '0;
+      clone_divider_exponent_q <= '0;
     end else if (mode == SCALE) begin
-      exponent <= exponent_next;
+      clone_divider_exponent_q <= {EXPONENT_COPIES{exponent_next}};
     end
   end
+
+  assign exponent = clone_divider_exponent_q[0];
 
   // COEFFICIENT WRITE
 

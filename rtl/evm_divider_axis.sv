@@ -1,7 +1,8 @@
 // One axis of the coefficient divider: K 2^s |R| by radix-4 Booth, then a non-restoring divide by 4P.
 module evm_divider_axis #(
   parameter bit NEGATE = 1'b0,         // the Q axis takes -R
-  parameter int DIGIT_COPIES = 2       // digit decode copies for each adder, at most 24 loads each
+  parameter int DIGIT_COPIES = 2,      // digit decode copies for each adder, at most 24 loads each
+  parameter int SIGN_COPIES = 3        // copies of the remainder sign
 ) (
   input  logic        clk,
   input  logic        reset_n,
@@ -160,8 +161,6 @@ module evm_divider_axis #(
   // overflows, r stays at or above 4P, every quotient bit and the rounding come
   // out as one, and the result saturates. An r that would pass 2^52 can only
   // follow such an overflow, so it sets a sticky flag instead of widening r.
-  localparam int SIGN_COPIES = 3;      // copies of the sign, at most 24 loads each
-
   logic [52:0] remainder;
   logic [15:0] numerator_low;         // numerator bits in, quotient bits out
   logic        divide_sign;

@@ -1,5 +1,7 @@
 // Channel estimator: LTF and pass sums, coefficient divider, coefficient memory and window port.
-module evm_estimator (
+module evm_estimator #(
+  parameter bit ONE_COPY = 1'b0        // one copy per clone group, for the clone report
+) (
   input  logic        clk,
   input  logic        reset_n,
   input  logic        scan_en,
@@ -60,6 +62,9 @@ module evm_estimator (
   // used bins whose LTF value is -1
   localparam logic [63:0] LTF_NEGATIVE = 64'h0A60_5300_0056_7D4C;
 
+  localparam int FIRST_COPIES = ONE_COPY ? 1 : 3;
+  localparam int WINDOW_COPIES = ONE_COPY ? 1 : 2;
+
   typedef enum logic [1:0] {
     SUM_LTF,
     SUM_PASS_ONE,
@@ -84,13 +89,13 @@ module evm_estimator (
   logic [7:0]  a_address;
   logic [42:0] a_operand;
   logic        b_valid;
-  logic        b_first;
+  (* keep *) logic [FIRST_COPIES-1:0] clone_low_first_q;    // stage B
   logic        b_negate;
   sum_kind_t   b_kind;
   logic [7:0]  b_address;
   logic [42:0] b_operand;
   logic        c_valid;
-  logic        c_first;
+  (* keep *) logic [FIRST_COPIES-1:0] clone_high_first_q;   // stage C
   logic        c_negate;
   sum_kind_t   c_kind;
   logic [7:0]  c_address;
@@ -129,18 +134,30 @@ module evm_estimator (
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       b_valid <= 1'b0;
-      b_first <= 1'b0;
       b_negate <= 1'b0;
       b_kind <= SUM_LTF;
       b_address <= '0;
       b_operand <= '0;
     end else begin
       b_valid <= a_valid;
-      b_first <= a_first;
       b_negate <= a_negate;
       b_kind <= a_kind;
       b_address <= a_address;
       b_operand <= a_operand;
+    end
+  end
+
+  // Each copy has its own process, so that synthesis does not fold the copies
+  // into one flop as a sign extension.
+  for (genvar c = 0; c < FIRST_COPIES; c++) begin : g_clone_first_q
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        clone_low_first_q[c] <= 1'b0;
+        clone_high_first_q[c] <= 1'b0;
+      end else begin
+        clone_low_first_q[c] <= a_first;
+        clone_high_first_q[c] <= clone_low_first_q[c];
+      end
     end
   end
 
@@ -158,7 +175,9 @@ module evm_estimator (
   logic        low_carry;
 
   assign low_ltf = b_kind == SUM_LTF;
-  assign low_stored = b_first ? 32'd0 : sums_word[31:0];
+  for (genvar i = 0; i < 32; i++) begin : g_low_stored
+    assign low_stored[i] = sums_word[i] & ~clone_low_first_q[i * FIRST_COPIES / 32];
+  end
 
   always_comb begin
     case (b_kind)
@@ -192,7 +211,6 @@ module evm_estimator (
       sums_write_low_address <= '0;
       sums_write_low_data <= '0;
       c_valid <= 1'b0;
-      c_first <= 1'b0;
       c_negate <= 1'b0;
       c_kind <= SUM_LTF;
       c_address <= '0;
@@ -203,7 +221,6 @@ module evm_estimator (
       sums_write_low_address <= b_address;
       sums_write_low_data <= low_sum;
       c_valid <= b_valid;
-      c_first <= b_first;
       c_negate <= b_negate;
       c_kind <= b_kind;
       c_address <= b_address;
@@ -223,7 +240,10 @@ module evm_estimator (
   logic [31:0] high_sum;
 
   assign high_ltf = c_kind == SUM_LTF;
-  assign high_stored = c_first ? 32'd0 : sums_word[63:32];
+  for (genvar i = 0; i < 32; i++) begin : g_high_stored
+    assign high_stored[i] = sums_word[32 + i] & ~clone_high_first_q[i * FIRST_COPIES / 32];
+  end
+
   assign ltf_high = c_operand[35:18];
 
   always_comb begin
@@ -321,7 +341,9 @@ module evm_estimator (
     .gated_clk   (divider_clk)
   );
 
-  evm_divider u_divider (
+  evm_divider #(
+    .ONE_COPY (ONE_COPY)
+  ) u_divider (
     .clk                (divider_clk),
     .reset_n            (reset_n),
     .frame_start        (frame_start),
@@ -356,12 +378,16 @@ module evm_estimator (
   window_state_t window_state;
   logic          window_pending;
   logic          window_tag_held;
+  (* keep *) logic [WINDOW_COPIES-1:0][7:0] clone_window_address_q;
   logic [7:0]    window_address_held;
+  logic [7:0]    window_address_spare;  // sums address and upper reply bits
   logic          window_serve;
   logic          window_null;
   logic          window_sums_read;
   logic          window_coef_read;
 
+  assign window_address_held = clone_window_address_q[0];
+  assign window_address_spare = clone_window_address_q[WINDOW_COPIES - 1];
   assign window_serve = (window_state == WINDOW_IDLE) & window_pending & ~frame_active & rmw_idle & ~divider_busy;
   assign window_null = ~USED_BINS[window_address_held[5:0]];
   assign window_sums_read = window_serve & ~window_null & ~window_address_held[7];
@@ -371,11 +397,11 @@ module evm_estimator (
     if (!reset_n) begin
       window_pending <= 1'b0;
       window_tag_held <= 1'b0;
-      window_address_held <= '0;
+      clone_window_address_q <= '0;
     end else begin
       window_pending <= window_request;
       window_tag_held <= window_tag;
-      window_address_held <= window_address;
+      clone_window_address_q <= {WINDOW_COPIES{window_address}};
     end
   end
 
@@ -384,9 +410,14 @@ module evm_estimator (
 
   always_comb begin
     case (window_address_held[7:6])
-      2'd0:    window_data = sums_word[31:0];
-      2'd1:    window_data = {24'd0, sums_word[39:32]};
-      default: window_data = coef_capture;
+      2'd0:    window_data[15:0] = sums_word[15:0];
+      2'd1:    window_data[15:0] = {8'd0, sums_word[39:32]};
+      default: window_data[15:0] = coef_capture[15:0];
+    endcase
+    case (window_address_spare[7:6])
+      2'd0:    window_data[31:16] = sums_word[31:16];
+      2'd1:    window_data[31:16] = 16'd0;
+      default: window_data[31:16] = coef_capture[31:16];
     endcase
   end
 
@@ -439,7 +470,7 @@ module evm_estimator (
     if (divider_read) begin
       sums_read_address = divider_read_address;
     end else begin
-      sums_read_address = {2'b01, window_address_held[5:0]};
+      sums_read_address = {2'b01, window_address_spare[5:0]};
     end
   end
 
