@@ -1,5 +1,7 @@
 // AXI4-Lite register file and window read port of the engine.
-module evm_regs (
+module evm_regs #(
+  parameter bit ONE_COPY = 1'b0        // one copy per clone group, for the clone report
+) (
   input  logic        axi_aclk,
   input  logic        reset_n,
 
@@ -68,6 +70,8 @@ module evm_regs (
   localparam logic [9:0] REFERENCE_LO_WORD = 10'h006;
   localparam logic [9:0] REFERENCE_HI_WORD = 10'h007;
   localparam logic [9:0] EXPONENT_WORD = 10'h008;
+
+  localparam int READ_STATE_COPIES = ONE_COPY ? 1 : 3;
 
   // WRITE CHANNELS
 
@@ -195,6 +199,8 @@ module evm_regs (
     READ_RESPOND
   } read_state_t;
 
+  // Copy 0 runs the channel, copies 1 and 2 steer the two halves of RDATA.
+  (* keep *) logic [READ_STATE_COPIES-1:0][1:0] clone_read_state_q;
   read_state_t read_state;
   logic [11:2] read_address;
   logic        read_register;
@@ -203,6 +209,7 @@ module evm_regs (
   logic [7:0]  read_window_address;
   logic        reply_matches;
 
+  assign read_state = read_state_t'(clone_read_state_q[0]);
   assign read_register = read_address <= EXPONENT_WORD;
   assign read_window = (read_address[11:9] == 3'b010) | (read_address[11:9] == 3'b100);
   assign reply_matches = window_reply_valid & (window_reply_tag == window_tag);
@@ -235,12 +242,11 @@ module evm_regs (
 
   always_ff @(posedge axi_aclk or negedge reset_n) begin
     if (!reset_n) begin
-      read_state <= READ_IDLE;
+      clone_read_state_q <= {READ_STATE_COPIES{READ_IDLE}};
       read_address <= '0;
       s_axil_arready <= 1'b0;
       s_axil_rvalid <= 1'b0;
       s_axil_rresp <= OKAY;
-      s_axil_rdata <= '0;
       window_request <= 1'b0;
       window_tag <= 1'b0;
       window_address <= '0;
@@ -251,7 +257,7 @@ module evm_regs (
           if (s_axil_arvalid & s_axil_arready) begin
             s_axil_arready <= 1'b0;
             read_address <= s_axil_araddr[11:2];
-            read_state <= READ_DECODE;
+            clone_read_state_q <= {READ_STATE_COPIES{READ_DECODE}};
           end
         end
 
@@ -261,19 +267,17 @@ module evm_regs (
             if (busy | core_in_reset) begin
               s_axil_rvalid <= 1'b1;
               s_axil_rresp <= SLVERR;
-              s_axil_rdata <= '0;
-              read_state <= READ_RESPOND;
+              clone_read_state_q <= {READ_STATE_COPIES{READ_RESPOND}};
             end else if (!window_reply_valid) begin
               window_request <= 1'b1;
               window_tag <= ~window_tag;
               window_address <= read_window_address;
-              read_state <= READ_WINDOW;
+              clone_read_state_q <= {READ_STATE_COPIES{READ_WINDOW}};
             end
           end else begin
             s_axil_rvalid <= 1'b1;
             s_axil_rresp <= read_register ? OKAY : SLVERR;
-            s_axil_rdata <= register_data;
-            read_state <= READ_RESPOND;
+            clone_read_state_q <= {READ_STATE_COPIES{READ_RESPOND}};
           end
         end
 
@@ -284,20 +288,17 @@ module evm_regs (
             window_request <= 1'b0;
             s_axil_rvalid <= 1'b1;
             s_axil_rresp <= SLVERR;
-            s_axil_rdata <= '0;
-            read_state <= READ_RESPOND;
+            clone_read_state_q <= {READ_STATE_COPIES{READ_RESPOND}};
           end else if (reply_matches) begin
             window_request <= 1'b0;
             s_axil_rvalid <= 1'b1;
             s_axil_rresp <= OKAY;
-            s_axil_rdata <= window_reply_data;
-            read_state <= READ_RESPOND;
+            clone_read_state_q <= {READ_STATE_COPIES{READ_RESPOND}};
           end else if (busy) begin
             window_request <= 1'b0;
             s_axil_rvalid <= 1'b1;
             s_axil_rresp <= SLVERR;
-            s_axil_rdata <= '0;
-            read_state <= READ_RESPOND;
+            clone_read_state_q <= {READ_STATE_COPIES{READ_RESPOND}};
           end
         end
 
@@ -305,11 +306,46 @@ module evm_regs (
           if (s_axil_rready) begin
             s_axil_rvalid <= 1'b0;
             s_axil_arready <= 1'b1;
-            read_state <= READ_IDLE;
+            clone_read_state_q <= {READ_STATE_COPIES{READ_IDLE}};
           end
         end
 
       endcase
+    end
+  end
+
+  // READ DATA
+
+  for (genvar h = 0; h < 2; h++) begin : g_read_data
+    read_state_t steer_state;
+
+    assign steer_state = read_state_t'(clone_read_state_q[(h + 1) % READ_STATE_COPIES]);
+
+    always_ff @(posedge axi_aclk or negedge reset_n) begin
+      if (!reset_n) begin
+        s_axil_rdata[16 * h +: 16] <= '0;
+      end else begin
+        case (steer_state)
+          READ_DECODE: begin
+            if (!read_window) begin
+              s_axil_rdata[16 * h +: 16] <= register_data[16 * h +: 16];
+            end else if (busy | core_in_reset) begin
+              s_axil_rdata[16 * h +: 16] <= '0;
+            end
+          end
+          READ_WINDOW: begin
+            if (core_in_reset) begin
+              s_axil_rdata[16 * h +: 16] <= '0;
+            end else if (reply_matches) begin
+              s_axil_rdata[16 * h +: 16] <= window_reply_data[16 * h +: 16];
+            end else if (busy) begin
+              s_axil_rdata[16 * h +: 16] <= '0;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
     end
   end
 
