@@ -2,7 +2,8 @@
 module evm_sequencer #(
   parameter int FRAME_BANKS = 4,
   parameter int ACCUMULATE_CYCLES = 14,  // last pass-one slot to avg_start, after its last sums write
-  parameter int FINISH_CYCLES = 15       // last pass-two slot to DONE, after its last sums write
+  parameter int FINISH_CYCLES = 15,      // last pass-two slot to DONE, after its last sums write
+  parameter bit ONE_COPY = 1'b0          // one copy per clone group, for the clone report
 ) (
   input  logic        clk,
   input  logic        reset_n,
@@ -26,6 +27,8 @@ module evm_sequencer #(
 
   // FRAME SETUP
   output logic        frame_start,          // with the first sample of a frame
+  output logic        frame_start_fft,      // copies of frame_start
+  output logic        frame_start_lane,
   output logic        frame_active,
   output logic [6:0]  symbols,
   output logic [1:0]  modulation,
@@ -53,6 +56,7 @@ module evm_sequencer #(
   output logic        slot_valid,
   output logic [1:0]  slot_pass,
   output logic [6:0]  slot_symbol,
+  output logic [6:0]  slot_symbol_track,    // copy of slot_symbol
   output logic [4:0]  slot_word,
   output logic        slot_half,
 
@@ -86,6 +90,8 @@ module evm_sequencer #(
 );
 
   localparam int MAX_SYMBOLS = 16 * FRAME_BANKS;
+  localparam int FRAME_START_COPIES = ONE_COPY ? 1 : 3;
+  localparam int SLOT_SYMBOL_COPIES = ONE_COPY ? 1 : 2;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -142,15 +148,33 @@ module evm_sequencer #(
     end
   end
 
+  // Copy 0 serves this unit, the frame buffer and the estimator, copy 1 the
+  // FFT and copy 2 the lane.
+  (* keep *) logic [FRAME_START_COPIES-1:0] clone_frame_start_q;
+
+  assign frame_start = clone_frame_start_q[0];
+  assign frame_start_fft = clone_frame_start_q[1 % FRAME_START_COPIES];
+  assign frame_start_lane = clone_frame_start_q[2 % FRAME_START_COPIES];
+
+  // Each copy has its own process, so that synthesis does not fold the copies
+  // into one flop as a sign extension.
+  for (genvar c = 0; c < FRAME_START_COPIES; c++) begin : g_clone_frame_start_q
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        clone_frame_start_q[c] <= 1'b0;
+      end else begin
+        clone_frame_start_q[c] <= start;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       sample_valid <= 1'b0;
       sample_i <= '0;
       sample_q <= '0;
-      frame_start <= 1'b0;
     end else begin
       sample_valid <= start | (accept & (phase == INPUT));
-      frame_start <= start;
       if (accept) begin
         sample_i <= s_axis_tdata[11:0];
         sample_q <= s_axis_tdata[23:12];
@@ -406,11 +430,17 @@ module evm_sequencer #(
     end
   end
 
+  // Copy 0 serves this unit and the lane, copy 1 the tracker.
+  (* keep *) logic [SLOT_SYMBOL_COPIES-1:0][6:0] clone_slot_symbol_q;
+
+  assign slot_symbol = clone_slot_symbol_q[0];
+  assign slot_symbol_track = clone_slot_symbol_q[SLOT_SYMBOL_COPIES - 1];
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       slot_valid <= 1'b0;
       slot_pass <= 2'd1;
-      slot_symbol <= '0;
+      clone_slot_symbol_q <= '0;
       slot_index <= '0;
       track_read <= 1'b0;
       track_symbol <= '0;
@@ -424,7 +454,7 @@ module evm_sequencer #(
       coef_bin <= '0;
     end else begin
       slot_valid <= slot_valid_next;
-      slot_symbol <= slot_symbol_next;
+      clone_slot_symbol_q <= {SLOT_SYMBOL_COPIES{slot_symbol_next}};
       slot_index <= slot_index_next;
       if (start) begin
         slot_pass <= 2'd1;

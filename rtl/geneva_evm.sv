@@ -1,6 +1,7 @@
 // Geneva-EVM OFDM demodulation and EVM engine.
 module geneva_evm #(
-  parameter int FRAME_BANKS = 4
+  parameter int FRAME_BANKS = 4,
+  parameter bit ONE_COPY = 1'b0        // one copy per clone group, for the clone report
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -47,7 +48,7 @@ module geneva_evm #(
   output logic [7:0]  scan_out
 );
 
-  localparam int ANGLE_COPIES = 2;
+  localparam int ANGLE_COPIES = ONE_COPY ? 1 : 2;
 
   // RESETS
 
@@ -124,7 +125,9 @@ module geneva_evm #(
   logic        window_reply_tag;
   logic [31:0] window_reply_data;
 
-  evm_regs u_regs (
+  evm_regs #(
+    .ONE_COPY (ONE_COPY)
+  ) u_regs (
     .axi_aclk           (axi_aclk),
     .reset_n            (axi_reset_n),
     .s_axil_awaddr      (s_axil_awaddr),
@@ -175,6 +178,8 @@ module geneva_evm #(
   logic [11:0] sample_i;
   logic [11:0] sample_q;
   logic        frame_start;
+  logic        frame_start_fft;
+  logic        frame_start_lane;
   logic        frame_active;
   logic [6:0]  symbols;
   logic [1:0]  modulation;
@@ -196,6 +201,7 @@ module geneva_evm #(
   logic        slot_valid;
   logic [1:0]  slot_pass;
   logic [6:0]  slot_symbol;
+  logic [6:0]  slot_symbol_track;
   logic [4:0]  slot_word;
   logic        slot_half;
   logic        coef_write_valid;
@@ -207,7 +213,8 @@ module geneva_evm #(
   logic        overflow_set;
 
   evm_sequencer #(
-    .FRAME_BANKS (FRAME_BANKS)
+    .FRAME_BANKS (FRAME_BANKS),
+    .ONE_COPY    (ONE_COPY)
   ) u_sequencer (
     .clk                  (clk),
     .reset_n              (core_reset_n),
@@ -225,6 +232,8 @@ module geneva_evm #(
     .sample_i             (sample_i),
     .sample_q             (sample_q),
     .frame_start          (frame_start),
+    .frame_start_fft      (frame_start_fft),
+    .frame_start_lane     (frame_start_lane),
     .frame_active         (frame_active),
     .symbols              (symbols),
     .modulation           (modulation),
@@ -246,6 +255,7 @@ module geneva_evm #(
     .slot_valid           (slot_valid),
     .slot_pass            (slot_pass),
     .slot_symbol          (slot_symbol),
+    .slot_symbol_track    (slot_symbol_track),
     .slot_word            (slot_word),
     .slot_half            (slot_half),
     .coef_write_valid     (coef_write_valid),
@@ -283,7 +293,7 @@ module geneva_evm #(
   evm_fft u_fft (
     .clk          (fft_clk),
     .reset_n      (core_reset_n),
-    .frame_start  (frame_start),
+    .frame_start  (frame_start_fft),
     .symbols      (symbols),
     .skip_signal  (skip_signal),
     .sample_valid (sample_valid),
@@ -304,7 +314,8 @@ module geneva_evm #(
   logic [63:0] track_word_data;
 
   evm_frame_buffer #(
-    .FRAME_BANKS (FRAME_BANKS)
+    .FRAME_BANKS (FRAME_BANKS),
+    .ONE_COPY    (ONE_COPY)
   ) u_frame_buffer (
     .clk             (clk),
     .reset_n         (core_reset_n),
@@ -344,7 +355,9 @@ module geneva_evm #(
   assign ltf_valid = fft_valid & (fft_block[6:1] == 6'd0);
   assign ltf_bin = {fft_position[0], fft_position[1], fft_position[2], fft_position[3], fft_position[4], fft_position[5]};
 
-  evm_estimator u_estimator (
+  evm_estimator #(
+    .ONE_COPY (ONE_COPY)
+  ) u_estimator (
     .clk                (clk),
     .reset_n            (core_reset_n),
     .scan_en            (scan_en),
@@ -406,7 +419,7 @@ module geneva_evm #(
     .track_word_data    (track_word_data),
     .track_ready        (track_ready),
     .slot_pass          (slot_pass),
-    .slot_symbol        (slot_symbol),
+    .slot_symbol        (slot_symbol_track),
     .slot_word          (slot_word),
     .slot_half          (slot_half),
     .cos                (cos),
@@ -420,7 +433,7 @@ module geneva_evm #(
   ) u_bin_lane (
     .clk              (lane_clk),
     .reset_n          (core_reset_n),
-    .frame_start      (frame_start),
+    .frame_start      (frame_start_lane),
     .modulation       (modulation),
     .exponent         (exponent),
     .slot_valid       (slot_valid),
