@@ -1,16 +1,17 @@
 // Sum of two signed 16 x 16 products over one or two register stages.
 module evm_dot_product #(
-  parameter bit REGISTER_SUM = 1'b1   // 0: the final add follows the carry-save register, unregistered
+  parameter bit REGISTER_SUM = 1'b1,  // 0: the final add follows the carry-save register, unregistered
+  parameter int DATA_COPIES = 1       // equal copies of each data operand, each serving a band of row columns
 ) (
-  input  logic        clk,
-  input  logic        reset_n,
-  input  logic [15:0] data_a,         // Booth-recoded operands
-  input  logic [15:0] data_b,
-  input  logic [15:0] coefficient_a,
-  input  logic [15:0] coefficient_b,
-  input  logic        negate_a,       // subtract the first product
-  input  logic        negate_b,
-  output logic [31:0] sum             // two edges after the operands, or one without the sum register
+  input  logic                         clk,
+  input  logic                         reset_n,
+  input  logic [DATA_COPIES-1:0][15:0] data_a,  // Booth-recoded operands
+  input  logic [DATA_COPIES-1:0][15:0] data_b,
+  input  logic [15:0]                  coefficient_a,
+  input  logic [15:0]                  coefficient_b,
+  input  logic                         negate_a,  // subtract the first product
+  input  logic                         negate_b,
+  output logic [31:0]                  sum        // two edges after the operands, or one without the sum register
 );
 
   // BOOTH DIGITS
@@ -34,11 +35,15 @@ module evm_dot_product #(
     return digits;
   endfunction
 
-  digits_t digits_a;
-  digits_t digits_b;
+  digits_t [DATA_COPIES-1:0] digits_a;
+  digits_t [DATA_COPIES-1:0] digits_b;
 
-  assign digits_a = booth_digits(data_a, negate_a);
-  assign digits_b = booth_digits(data_b, negate_b);
+  always_comb begin
+    for (int c = 0; c < DATA_COPIES; c++) begin
+      digits_a[c] = booth_digits(data_a[c], negate_a);
+      digits_b[c] = booth_digits(data_b[c], negate_b);
+    end
+  end
 
   // ROWS
 
@@ -56,12 +61,22 @@ module evm_dot_product #(
     return {~row[16], row[15:0]};
   endfunction
 
-  function automatic logic [7:0][31:0] product_rows(input digits_t digits, input logic [15:0] multiplicand);
+  // A raw data bit can be a digit select that drives a whole row, so column p
+  // of every row takes its digit from copy p * DATA_COPIES / 17.
+  function automatic logic [7:0][31:0] product_rows(input digits_t [DATA_COPIES-1:0] digits, input logic [15:0] multiplicand);
     logic [7:0][31:0] rows;
+    logic [16:0]      row;
+    logic [16:0]      copy_row;
+    int               c;
     for (int j = 0; j < 8; j++) begin
-      rows[j] = 32'(booth_row(digits.one[j], digits.two[j], digits.negative[j], multiplicand)) << (2 * j);
+      for (int p = 0; p < 17; p++) begin
+        c = p * DATA_COPIES / 17;
+        copy_row = booth_row(digits[c].one[j], digits[c].two[j], digits[c].negative[j], multiplicand);
+        row[p] = copy_row[p];
+      end
+      rows[j] = 32'(row) << (2 * j);
       if (j > 0) begin
-        rows[j][2 * j - 2] = digits.negative[j - 1];
+        rows[j][2 * j - 2] = digits[DATA_COPIES - 1].negative[j - 1];
       end
     end
     return rows;
@@ -72,7 +87,7 @@ module evm_dot_product #(
   always_comb begin
     rows[7:0] = product_rows(digits_a, coefficient_a);
     rows[15:8] = product_rows(digits_b, coefficient_b);
-    rows[16] = SIGN_OFFSET + (32'(digits_a.negative[7]) << 14) + (32'(digits_b.negative[7]) << 14);
+    rows[16] = SIGN_OFFSET + (32'(digits_a[DATA_COPIES - 1].negative[7]) << 14) + (32'(digits_b[DATA_COPIES - 1].negative[7]) << 14);
   end
 
   // FIRST STAGE, CARRY-SAVE

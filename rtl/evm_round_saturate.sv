@@ -1,8 +1,10 @@
 // Shift right with round half to even, then clamp to -32767 to 32767.
-module evm_round_saturate (
-  input  logic [31:0] value,
-  input  logic [4:0]  shift,
-  output logic [15:0] result
+module evm_round_saturate #(
+  parameter int SHIFT_COPIES = 1  // equal copies of the shift, each serving a band of bits
+) (
+  input  logic [31:0]                   value,
+  input  logic [SHIFT_COPIES-1:0][4:0]  shift,
+  output logic [15:0]                   result
 );
 
   logic signed [31:0] quotient;
@@ -12,18 +14,46 @@ module evm_round_saturate (
   logic               sticky;
   logic               round_up;
 
+  // SHIFT
+
+  // The shifter is written out by stage so that bit i of every stage and of
+  // the masks reads shift copy i * SHIFT_COPIES / 32.
+  function automatic logic [31:0] shift_right(input logic [31:0] data, input logic [SHIFT_COPIES-1:0][4:0] amount);
+    logic [31:0] stage;
+    logic [31:0] next;
+    int          copy;
+    stage = data;
+    for (int s = 0; s < 5; s++) begin
+      for (int i = 0; i < 32; i++) begin
+        copy = i * SHIFT_COPIES / 32;
+        if (!amount[copy][s]) begin
+          next[i] = stage[i];
+        end else if (i + (1 << s) < 32) begin
+          next[i] = stage[i + (1 << s)];
+        end else begin
+          next[i] = data[31];
+        end
+      end
+      stage = next;
+    end
+    return stage;
+  endfunction
+
+  assign quotient = shift_right(value, shift);
+
   // ROUNDING
 
   // The bit masks are decoded from the shift directly. Compares and a
   // decrement here would each map to a carry ripple.
   always_comb begin
+    int copy;
     for (int i = 0; i < 32; i++) begin
-      half_mask[i] = i + 1 == 32'(shift);
-      sticky_mask[i] = i + 1 < 32'(shift);
+      copy = i * SHIFT_COPIES / 32;
+      half_mask[i] = i + 1 == 32'(shift[copy]);
+      sticky_mask[i] = i + 1 < 32'(shift[copy]);
     end
   end
 
-  assign quotient = signed'(value) >>> shift;
   assign half = |(value & half_mask);
   assign sticky = |(value & sticky_mask);
   assign round_up = half & (sticky | quotient[0]);
