@@ -1,11 +1,7 @@
 // Bin lane: rotation, equalization, decision and error vector of one bin a cycle.
 module evm_bin_lane #(
-  parameter int ANGLE_COPIES = 2,       // copies of the tracker's cosine and sine registers
-  parameter int COEFFICIENT_COPIES = 2, // copies of the equalizer coefficient register
-  parameter int SELECT_COPIES = 4,      // copies of the bin select, 16 loads each
-  parameter int ROTATED_COPIES = 2,     // copies of the rotated bin, one for each product of the equalizer
-  parameter int MODULATION_COPIES = 2,  // copies of the modulation, one for each axis
-  parameter int EXPONENT_COPIES = 2     // copies of the exponent, one for each axis
+  parameter int ANGLE_COPIES = 2,  // copies of the tracker's cosine and sine registers
+  parameter bit ONE_COPY = 1'b0    // one copy per clone group, for the clone report
 ) (
   input  logic                          clk,
   input  logic                          reset_n,
@@ -47,6 +43,23 @@ module evm_bin_lane #(
   output logic [39:0]                   reference_energy,
   output logic                          overflow_set
 );
+
+  // COPY COUNTS
+
+  localparam int COEFFICIENT_COPIES = ONE_COPY ? 1 : 2;  // one for each product of the equalizer
+  localparam int SELECT_COPIES = ONE_COPY ? 1 : 6;       // at most six bits of the bin each
+  localparam int BIN_COPIES = ONE_COPY ? 1 : 4;          // two for each product of the rotation
+  localparam int ROTATED_COPIES = ONE_COPY ? 1 : 4;      // two for each product of the equalizer
+  localparam int MODULATION_COPIES = ONE_COPY ? 1 : 2;   // one for each axis
+  localparam int EXPONENT_COPIES = ONE_COPY ? 1 : 12;    // six for each axis
+  localparam int PILOT_COPIES = ONE_COPY ? 1 : 2;        // one for each axis of the decision
+  localparam int LEVEL_COPIES = ONE_COPY ? 1 : 5;        // two for each correlation product, one for the energies
+  localparam int ERROR_COPIES = ONE_COPY ? 1 : 2;        // result and squarer
+
+  // Copies of one operand for each multiplier part, or each shift of one axis.
+  localparam int PART_COPIES = (BIN_COPIES + 1) / 2;
+  localparam int PART_ROTATED_COPIES = (ROTATED_COPIES + 1) / 2;
+  localparam int AXIS_EXPONENT_COPIES = (EXPONENT_COPIES + 1) / 2;
 
   // SLOT TAGS
 
@@ -97,8 +110,8 @@ module evm_bin_lane #(
 
   // The modulation and the exponent hold for a frame, and their flops in the
   // sequencer and the estimator are far from the lane, so the lane registers
-  // its own copies, the first for the I axis and the second for Q. They load
-  // at the first edge of a pass, long before its first bin reaches them.
+  // its own copies, the first half for the I axis and the second for Q. They
+  // load at the first edge of a pass, long before its first bin reaches them.
   logic [MODULATION_COPIES-1:0][1:0] clone_modulation_q;
   logic [EXPONENT_COPIES-1:0][4:0]   clone_exponent_q;
   logic [1:0]                        modulation_i;
@@ -128,18 +141,22 @@ module evm_bin_lane #(
   // half-1 slot one cycle later, so the frame buffer may reload at once. The
   // bin of the slot is registered at E3, so that the multiplier rows start
   // from a flop rather than from the select mux.
-  logic [SELECT_COPIES-1:0] clone_bin_select_q;  // half of the slot at E2
-  logic [31:0] high_bin;
-  logic [31:0] bin_value;
-  logic [31:0] bin_e3;
+  logic [SELECT_COPIES-1:0]     clone_bin_select_q;  // half of the slot at E2
+  logic [31:0]                  high_bin;
+  logic [31:0]                  bin_value;
+  logic [BIN_COPIES-1:0][31:0] clone_bin_q;         // bin at E3
 
   // Copies for fanout carry keep on their process, which reaches the flops.
-  (* keep *)
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      clone_bin_select_q <= '0;
-    end else begin
-      clone_bin_select_q <= {SELECT_COPIES{tag[1].bin[5]}};
+  // Each select copy has its own process, because synthesis trims a register
+  // whose next state repeats one bit down to a single flop.
+  for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        clone_bin_select_q[c] <= 1'b0;
+      end else begin
+        clone_bin_select_q[c] <= tag[1].bin[5];
+      end
     end
   end
 
@@ -162,11 +179,14 @@ module evm_bin_lane #(
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      bin_e3 <= '0;
+      clone_bin_q <= '0;
     end else begin
-      bin_e3 <= bin_value;
+      for (int c = 0; c < BIN_COPIES; c++) begin
+        clone_bin_q[c] <= bin_value;
+      end
     end
   end
 
@@ -203,8 +223,10 @@ module evm_bin_lane #(
 
   // ROTATION, E4 AND E5
 
-  logic [1:0][15:0] rotation_cos;
-  logic [1:0][15:0] rotation_sin;
+  logic [1:0][15:0]                   rotation_cos;
+  logic [1:0][15:0]                   rotation_sin;
+  logic [1:0][PART_COPIES-1:0][15:0] rotation_data_i;
+  logic [1:0][PART_COPIES-1:0][15:0] rotation_data_q;
   logic [31:0]      rotated_i;
   logic [31:0]      rotated_q;
   logic [15:0]      rounded_u_i;
@@ -212,26 +234,31 @@ module evm_bin_lane #(
   logic [15:0]      u_i;
   logic [15:0]      u_q;
 
-  // copy p feeds product p of the equalizer
+  // the first half of the copies feeds the real product of the equalizer
   logic [ROTATED_COPIES-1:0][31:0] clone_rotated_q;
 
-  // copy p serves product p, so each copy drives one multiplier's rows
+  // angle copy p serves product p, and each product takes its own bin copies
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       rotation_cos[p] = cos[p % ANGLE_COPIES];
       rotation_sin[p] = sin[p % ANGLE_COPIES];
+      for (int c = 0; c < PART_COPIES; c++) begin
+        rotation_data_i[p][c] = clone_bin_q[(p * PART_COPIES + c) % BIN_COPIES][15:0];
+        rotation_data_q[p][c] = clone_bin_q[(p * PART_COPIES + c) % BIN_COPIES][31:16];
+      end
     end
   end
 
   // The final add and the rounding share the cycle up to E5.
   evm_complex_multiplier #(
     .CONJUGATE    (1'b1),
-    .REGISTER_SUM (1'b0)
+    .REGISTER_SUM (1'b0),
+    .DATA_COPIES  (PART_COPIES)
   ) u_rotate (
     .clk           (clk),
     .reset_n       (reset_n),
-    .data_i        ({2{bin_e3[15:0]}}),
-    .data_q        ({2{bin_e3[31:16]}}),
+    .data_i        (rotation_data_i),
+    .data_q        (rotation_data_q),
     .coefficient_i (rotation_cos),
     .coefficient_q (rotation_sin),
     .product_i     (rotated_i),
@@ -266,8 +293,12 @@ module evm_bin_lane #(
 
   // EQUALIZATION, E6 TO E8
 
-  logic [1:0][15:0] equalizer_i;
-  logic [1:0][15:0] equalizer_q;
+  logic [1:0][15:0]                           equalizer_i;
+  logic [1:0][15:0]                           equalizer_q;
+  logic [1:0][PART_ROTATED_COPIES-1:0][15:0] equalizer_data_i;
+  logic [1:0][PART_ROTATED_COPIES-1:0][15:0] equalizer_data_q;
+  logic [AXIS_EXPONENT_COPIES-1:0][4:0]      exponent_i;
+  logic [AXIS_EXPONENT_COPIES-1:0][4:0]      exponent_q;
   logic [31:0]      equalized_i;
   logic [31:0]      equalized_q;
   logic [15:0]      rounded_z_i;
@@ -279,31 +310,44 @@ module evm_bin_lane #(
     for (int p = 0; p < 2; p++) begin
       equalizer_i[p] = clone_coefficient_q[p % COEFFICIENT_COPIES][15:0];
       equalizer_q[p] = clone_coefficient_q[p % COEFFICIENT_COPIES][31:16];
+      for (int c = 0; c < PART_ROTATED_COPIES; c++) begin
+        equalizer_data_i[p][c] = clone_rotated_q[(p * PART_ROTATED_COPIES + c) % ROTATED_COPIES][15:0];
+        equalizer_data_q[p][c] = clone_rotated_q[(p * PART_ROTATED_COPIES + c) % ROTATED_COPIES][31:16];
+      end
+    end
+    for (int c = 0; c < AXIS_EXPONENT_COPIES; c++) begin
+      exponent_i[c] = clone_exponent_q[c];
+      exponent_q[c] = clone_exponent_q[(AXIS_EXPONENT_COPIES + c) % EXPONENT_COPIES];
     end
   end
 
   evm_complex_multiplier #(
-    .CONJUGATE (1'b0)
+    .CONJUGATE   (1'b0),
+    .DATA_COPIES (PART_ROTATED_COPIES)
   ) u_equalize (
     .clk           (clk),
     .reset_n       (reset_n),
-    .data_i        ({clone_rotated_q[ROTATED_COPIES - 1][15:0], clone_rotated_q[0][15:0]}),
-    .data_q        ({clone_rotated_q[ROTATED_COPIES - 1][31:16], clone_rotated_q[0][31:16]}),
+    .data_i        (equalizer_data_i),
+    .data_q        (equalizer_data_q),
     .coefficient_i (equalizer_i),
     .coefficient_q (equalizer_q),
     .product_i     (equalized_i),
     .product_q     (equalized_q)
   );
 
-  evm_round_saturate u_round_equalized_i (
+  evm_round_saturate #(
+    .SHIFT_COPIES (AXIS_EXPONENT_COPIES)
+  ) u_round_equalized_i (
     .value  (equalized_i),
-    .shift  (clone_exponent_q[0]),
+    .shift  (exponent_i),
     .result (rounded_z_i)
   );
 
-  evm_round_saturate u_round_equalized_q (
+  evm_round_saturate #(
+    .SHIFT_COPIES (AXIS_EXPONENT_COPIES)
+  ) u_round_equalized_q (
     .value  (equalized_q),
-    .shift  (clone_exponent_q[EXPONENT_COPIES - 1]),
+    .shift  (exponent_q),
     .result (rounded_z_q)
   );
 
@@ -341,12 +385,15 @@ module evm_bin_lane #(
   logic signed [15:0] decision_point_q;
   logic signed [16:0] difference_i;
   logic signed [16:0] difference_q;
-  logic [3:0]         level_i;
-  logic [3:0]         level_q;
   logic [15:0]        z_e9_i;
   logic [15:0]        z_e9_q;
-  logic [15:0]        error_i;
-  logic [15:0]        error_q;
+
+  // Copy 0 of the error feeds the result and copy ERROR_COPIES - 1 the
+  // squarer. The level copies are assigned in the correlation below.
+  (* keep *) logic [PILOT_COPIES-1:0]       clone_decision_pilot_q;  // copies of tag[8].pilot
+  (* keep *) logic [LEVEL_COPIES-1:0][3:0]  clone_in_phase_level_q;
+  (* keep *) logic [LEVEL_COPIES-1:0][3:0]  clone_quadrature_level_q;
+  (* keep *) logic [ERROR_COPIES-1:0][31:0] clone_error_q;  // error Q and I
 
   evm_slicer u_slice_i (
     .value      (z_i),
@@ -362,16 +409,30 @@ module evm_bin_lane #(
     .reference  (sliced_point_q)
   );
 
+  for (genvar c = 0; c < PILOT_COPIES; c++) begin : g_pilot
+    (* keep *)
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        clone_decision_pilot_q[c] <= 1'b0;
+      end else begin
+        clone_decision_pilot_q[c] <= tag[7].pilot;
+      end
+    end
+  end
+
   // pilots take their reference, BPSK has no Q decision
   always_comb begin
-    if (tag[8].pilot) begin
+    if (clone_decision_pilot_q[0]) begin
       decision_level_i = tag[8].negative ? -4'sd1 : 4'sd1;
       decision_point_i = tag[8].negative ? -16'sd8192 : 16'sd8192;
-      decision_level_q = '0;
-      decision_point_q = '0;
     end else begin
       decision_level_i = sliced_level_i;
       decision_point_i = signed'(sliced_point_i);
+    end
+    if (clone_decision_pilot_q[PILOT_COPIES - 1]) begin
+      decision_level_q = '0;
+      decision_point_q = '0;
+    end else begin
       decision_level_q = (modulation_q == 2'd0) ? 4'd0 : sliced_level_q;
       decision_point_q = (modulation_q == 2'd0) ? 16'sd0 : signed'(sliced_point_q);
     end
@@ -416,21 +477,37 @@ module evm_bin_lane #(
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      level_i <= '0;
-      level_q <= '0;
       z_e9_i <= '0;
       z_e9_q <= '0;
-      error_i <= '0;
-      error_q <= '0;
       gain_pilot_e9 <= 1'b0;
     end else begin
-      level_i <= decision_level_i;
-      level_q <= decision_level_q;
       z_e9_i <= z_i;
       z_e9_q <= z_q;
-      error_i <= saturate(difference_i);
-      error_q <= saturate(difference_q);
       gain_pilot_e9 <= tag[8].pilot;
+    end
+  end
+
+  for (genvar c = 0; c < LEVEL_COPIES; c++) begin : g_level
+    (* keep *)
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        clone_in_phase_level_q[c] <= '0;
+        clone_quadrature_level_q[c] <= '0;
+      end else begin
+        clone_in_phase_level_q[c] <= decision_level_i;
+        clone_quadrature_level_q[c] <= decision_level_q;
+      end
+    end
+  end
+
+  for (genvar c = 0; c < ERROR_COPIES; c++) begin : g_error
+    (* keep *)
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        clone_error_q[c] <= '0;
+      end else begin
+        clone_error_q[c] <= {saturate(difference_q), saturate(difference_i)};
+      end
     end
   end
 
@@ -445,7 +522,7 @@ module evm_bin_lane #(
     end else begin
       res_valid <= tag[9].used & tag[9].pass_two;
       if (tag[9].used & tag[9].pass_two) begin
-        res_data <= {error_q, error_i, z_e9_q, z_e9_i};
+        res_data <= {clone_error_q[0], z_e9_q, z_e9_i};
         res_bin <= tag[9].bin;
         res_symbol <= tag[9].symbol;
       end
@@ -466,13 +543,18 @@ module evm_bin_lane #(
   // Level times u as four shifted rows, the sign bit of the level weighing -8.
   // A subtracted row enters inverted and its +1 is added at the end: two for
   // the real sum, and one plus three for the imaginary sum, whose second
-  // product is subtracted.
-  function automatic logic [3:0][20:0] level_rows(input logic [15:0] value, input logic [3:0] level, input logic subtract);
+  // product is subtracted. Columns 0 to 10 take the level from its low copy
+  // and columns 11 to 20 from its high copy.
+  function automatic logic [3:0][20:0] level_rows(input logic [15:0] value, input logic [3:0] level_low, input logic [3:0] level_high, input logic subtract);
     logic [3:0][20:0] rows;
     logic [20:0]      extended;
+    logic [20:0]      shifted;
     extended = 21'(signed'(value));
     for (int b = 0; b < 4; b++) begin
-      rows[b] = level[b] ? (extended << b) : 21'd0;
+      shifted = extended << b;
+      for (int k = 0; k < 21; k++) begin
+        rows[b][k] = ((k < 11) ? level_low[b] : level_high[b]) & shifted[k];
+      end
       if ((b == 3) != subtract) begin
         rows[b] = ~rows[b];
       end
@@ -485,10 +567,11 @@ module evm_bin_lane #(
   logic [3:0][20:0] rows_qi;
   logic [3:0][20:0] rows_iq;
 
-  assign rows_ii = level_rows(u_e9_i, level_i, 1'b0);
-  assign rows_qq = level_rows(u_e9_q, level_q, 1'b0);
-  assign rows_qi = level_rows(u_e9_q, level_i, 1'b0);
-  assign rows_iq = level_rows(u_e9_i, level_q, 1'b1);
+  // level copies 0 and 1 for the first product of each sum, 2 and 3 for the second, 4 for the energies
+  assign rows_ii = level_rows(u_e9_i, clone_in_phase_level_q[0], clone_in_phase_level_q[1 % LEVEL_COPIES], 1'b0);
+  assign rows_qq = level_rows(u_e9_q, clone_quadrature_level_q[0], clone_quadrature_level_q[1 % LEVEL_COPIES], 1'b0);
+  assign rows_qi = level_rows(u_e9_q, clone_in_phase_level_q[2 % LEVEL_COPIES], clone_in_phase_level_q[3 % LEVEL_COPIES], 1'b0);
+  assign rows_iq = level_rows(u_e9_i, clone_quadrature_level_q[2 % LEVEL_COPIES], clone_quadrature_level_q[3 % LEVEL_COPIES], 1'b1);
 
   // The correction constant is one more row, at no extra tree level.
   logic [1:0][20:0] correlation_i_saved;
@@ -544,7 +627,7 @@ module evm_bin_lane #(
     end else begin
       correlation_i <= correlation_i_sum;
       correlation_q <= correlation_q_sum;
-      decision_energy <= 7'(8'(signed'(level_i)) * 8'(signed'(level_i)) + 8'(signed'(level_q)) * 8'(signed'(level_q)));
+      decision_energy <= 7'(8'(signed'(clone_in_phase_level_q[4 % LEVEL_COPIES])) * 8'(signed'(clone_in_phase_level_q[4 % LEVEL_COPIES])) + 8'(signed'(clone_quadrature_level_q[4 % LEVEL_COPIES])) * 8'(signed'(clone_quadrature_level_q[4 % LEVEL_COPIES])));
     end
   end
 
@@ -561,13 +644,13 @@ module evm_bin_lane #(
   // y^2 + sign (2y + 1). This needs no negation ahead of the squarer. Row i of
   // y^2 spans bits 2i to i + 15, so rows 2 to 7 share a word with rows 9 to 14
   // and the sign row with row 8, which leaves nine rows a square.
-  function automatic logic [8:0][31:0] square_rows(input logic [15:0] value);
+  // Columns 0 to 11 of the sign row take the sign from the result copy of the
+  // error, so that the sign loads are shared between the copies.
+  function automatic logic [8:0][31:0] square_rows(input logic [15:0] value, input logic sign);
     logic [15:0][31:0] rows;
     logic [8:0][31:0]  merged;
     logic [14:0]       y;
-    logic              sign;
-    sign = value[15];
-    y = value[14:0] ^ {15{sign}};
+    y = value[14:0] ^ {15{value[15]}};
     for (int i = 0; i < 15; i++) begin
       rows[i] = '0;
       if (y[i]) begin
@@ -577,7 +660,10 @@ module evm_bin_lane #(
         end
       end
     end
-    rows[15] = sign ? 32'({y, 1'b1}) : 32'd0;
+    rows[15] = 32'({y, 1'b1});
+    for (int k = 0; k < 16; k++) begin
+      rows[15][k] = rows[15][k] & ((k < 12) ? sign : value[15]);
+    end
     merged[0] = rows[0];
     merged[1] = rows[1];
     for (int i = 2; i < 8; i++) begin
@@ -591,7 +677,7 @@ module evm_bin_lane #(
   logic [1:0][31:0]  energy_reduced;
   logic [1:0][31:0]  energy_partial;
 
-  assign energy_rows = {square_rows(error_q), square_rows(error_i)};
+  assign energy_rows = {square_rows(clone_error_q[ERROR_COPIES - 1][31:16], clone_error_q[0][31]), square_rows(clone_error_q[ERROR_COPIES - 1][15:0], clone_error_q[0][15])};
 
   evm_carry_save_tree #(
     .ROWS  (18),
@@ -638,8 +724,8 @@ module evm_bin_lane #(
     .WIDTH (28),
     .GROUP (3)
   ) u_reference_add (
-    .a          (28'(reference_power(gain_pilot_e9, modulation_i, level_i))),
-    .b          (28'(reference_power(gain_pilot_e9, modulation_q, level_q))),
+    .a          (28'(reference_power(gain_pilot_e9, modulation_i, clone_in_phase_level_q[4 % LEVEL_COPIES]))),
+    .b          (28'(reference_power(gain_pilot_e9, modulation_q, clone_quadrature_level_q[4 % LEVEL_COPIES]))),
     .carry_in   (1'b0),
     .carry_stop ('0),
     .sum        (reference_power_sum),
