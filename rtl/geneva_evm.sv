@@ -290,7 +290,9 @@ module geneva_evm #(
 
   // last_sample and drain_done stay open: the sequencer counts samples for
   // s_axis_tready and waits for the last stored word instead.
-  evm_fft u_fft (
+  evm_fft #(
+    .ONE_COPY (ONE_COPY)
+  ) u_fft (
     .clk          (fft_clk),
     .reset_n      (core_reset_n),
     .frame_start  (frame_start_fft),
@@ -404,6 +406,7 @@ module geneva_evm #(
   logic [ANGLE_COPIES-1:0][15:0] sin;
 
   evm_tracker #(
+    .ONE_COPY     (ONE_COPY),
     .ANGLE_COPIES (ANGLE_COPIES)
   ) u_tracker (
     .clk                (tracker_clk),
@@ -429,6 +432,7 @@ module geneva_evm #(
   // BIN LANE
 
   evm_bin_lane #(
+    .ONE_COPY     (ONE_COPY),
     .ANGLE_COPIES (ANGLE_COPIES)
   ) u_bin_lane (
     .clk              (lane_clk),
