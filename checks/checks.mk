@@ -1,6 +1,6 @@
 # OWN CHECKS
 RESET_NETLIST ?= $(BUILD)/1_synth.v
-SCAN_ODB ?= $(BUILD)/6_place.odb
+SCAN_ODB ?= $(BUILD)/9_final.odb
 CLOCK_ODB ?= $(BUILD)/7_cts.odb
 FANOUT_ODB ?= $(BUILD)/9_final.odb
 OWN_CHECKS = check-reset-x check-scan-shift check-clock-tree check-fanout
@@ -10,7 +10,7 @@ OWN_CHECKS = check-reset-x check-scan-shift check-clock-tree check-fanout
 check-reset-x: synth
 	checks/reset_x.sh $(RESET_NETLIST)
 
-# The placed database is read as it stands, so make place comes first.
+# The final database is read as it stands, so make gds comes first.
 check-scan-shift:
 	checks/scan_shift.sh $(SCAN_ODB) "$(SCAN_CHAINS)"
 

@@ -52,6 +52,16 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# CROSSINGS
+# The two clocks are related and timed together. The reset pins come from the
+# chip's reset controller without a fixed phase, so each goes through a
+# synchronizer of two plain flops in its own domain.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axi_aresetn"]
+modes = ["func"]
+reason = "reset pins, asserted and released on any edge; each is synchronized in its own domain by evm_reset_sync"
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -65,10 +75,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and their chains are added after synthesis; the RTL has the scan ports with the outputs tied low"
 
+# A copy of a build can be judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/9_final.odb"
-gds = "build/flow/9_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/9_final.odb"
+gds = "$flow/9_final.gds"
 
 # The workload run's frame, from the first accepted sample to the last result.
 [power]
@@ -87,7 +101,7 @@ says = "RESET-X FAIL: unknown control output"
 [[fault]]
 name = "scan_flop_held_in_reset"
 build = "openroad -no_init -no_splash -exit tests/faults/scan_flop_held_in_reset.tcl"
-needs = ["build/flow/6_place.odb"]
+needs = ["build/flow/9_final.odb"]
 command = "make check-scan-shift"
 says = "SCAN-SHIFT FAIL: 1 of 8 chains wrong"
 

@@ -1,6 +1,6 @@
-# deliberate test bug: one scan flop of the placed database gets its reset tied low,
+# deliberate test bug: one scan flop of the final database gets its reset tied low,
 # so it holds 0 through the shift and its chain loses the pattern.
-read_db build/flow/6_place.odb
+read_db build/flow/9_final.odb
 set block [ord::get_db_block]
 
 set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] fault_reset_tie]
@@ -20,4 +20,4 @@ foreach inst [$block getInsts] {
   }
 }
 
-write_db build/flow/6_place.odb
+write_db build/flow/9_final.odb
