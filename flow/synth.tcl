@@ -7,14 +7,22 @@ foreach lib $::env(SLOW_LIBS) {
 }
 
 # ELABORATION
+# Top-level parameters can be set from SYNTH_PARAMETERS (ONE_COPY=1 for the clone report).
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend parameters -G $parameter
+  }
+}
+
 # For the unit count the units stay apart and all below them is flattened.
 if {[info exists ::env(UNITS)]} {
-  read_slang --top $::env(DESIGN) --keep-hierarchy {*}$::env(RTL_FILES)
+  read_slang --top $::env(DESIGN) --keep-hierarchy {*}$parameters {*}$::env(RTL_FILES)
   foreach unit $::env(UNITS) {
     setattr -mod -set keep_hierarchy 1 "$unit\$*"
   }
 } else {
-  read_slang --top $::env(DESIGN) {*}$::env(RTL_FILES)
+  read_slang --top $::env(DESIGN) {*}$parameters {*}$::env(RTL_FILES)
 }
 hierarchy -check -top $::env(DESIGN)
 
