@@ -3,9 +3,12 @@ RESET_NETLIST ?= $(BUILD)/1_synth.v
 SCAN_ODB ?= $(BUILD)/6_place.odb
 CLOCK_ODB ?= $(BUILD)/7_cts.odb
 FANOUT_ODB ?= $(BUILD)/9_final.odb
-OWN_CHECKS = check-reset-x check-scan-shift check-clock-tree check-fanout
+CLONE_BUILD ?= build/one_copy
+CLONE_PLACED ?= $(BUILD)/6_place.odb
+CLONE_FINAL ?= $(BUILD)/9_final.odb
+OWN_CHECKS = check-reset-x check-scan-shift check-clock-tree check-fanout clone-report
 
-.PHONY: check-reset-x check-scan-shift check-clock-tree check-fanout
+.PHONY: check-reset-x check-scan-shift check-clock-tree check-fanout clone-report
 
 check-reset-x: synth
 	checks/reset_x.sh $(RESET_NETLIST)
@@ -32,3 +35,14 @@ check-fanout:
 	grep -vE "^\[(INFO|WARNING)" $(LOGS)/check_fanout.log; \
 	grep -q "^FANOUT" $(LOGS)/check_fanout.log || echo "FANOUT FAIL: no result"; \
 	grep -q "^FANOUT PASS" $(LOGS)/check_fanout.log
+
+# Clone groups of the placed and routed design against a build with one copy per
+# group, which is placed in its own folder unless CLONE_REFERENCE names a database.
+clone-report:
+	$(if $(CLONE_REFERENCE),,$(MAKE) place BUILD=$(CLONE_BUILD) SYNTH_PARAMETERS=ONE_COPY=1)
+	@mkdir -p $(LOGS)
+	REFERENCE_ODB=$(or $(CLONE_REFERENCE),$(CLONE_BUILD)/6_place.odb) PLACED_ODB=$(CLONE_PLACED) FINAL_ODB=$(CLONE_FINAL) \
+	  $(OPENROAD) checks/clone_report.tcl > $(LOGS)/clone_report.log 2>&1; \
+	grep -vE "^\[(INFO|WARNING)" $(LOGS)/clone_report.log; \
+	grep -q "^CLONE-REPORT" $(LOGS)/clone_report.log || echo "CLONE-REPORT FAIL: no result"; \
+	grep -q "^CLONE-REPORT PASS" $(LOGS)/clone_report.log
