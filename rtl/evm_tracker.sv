@@ -237,21 +237,28 @@ module evm_tracker #(
   );
 
   // The exponent flops sit in the estimator, far from here, and the exponent
-  // holds for a frame, so a copy is registered beside the rounding. The
-  // divider writes that run this clock load it before the first pilot read.
-  logic [4:0] frame_exponent;
+  // holds for a frame, so copies are registered beside the rounding, each
+  // serving a band of its bits. The divider writes that run this clock load
+  // them before the first pilot read.
+  localparam int EXPONENT_COPIES = ONE_COPY ? 1 : 6;
+
+  (* keep *) logic [EXPONENT_COPIES-1:0][4:0] clone_tracker_exponent_q;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      frame_exponent <= '0;
+      clone_tracker_exponent_q <= '0;
     end else begin
-      frame_exponent <= exponent;
+      for (int c = 0; c < EXPONENT_COPIES; c++) begin
+        clone_tracker_exponent_q[c] <= exponent;
+      end
     end
   end
 
-  evm_round_saturate u_round (
+  evm_round_saturate #(
+    .SHIFT_COPIES (EXPONENT_COPIES)
+  ) u_round (
     .value  (equalized),
-    .shift  (frame_exponent),
+    .shift  (clone_tracker_exponent_q),
     .result (rounded)
   );
 
