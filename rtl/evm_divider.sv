@@ -1,33 +1,34 @@
 // Coefficient divider: exponent sweep, training and averaged divides, one bin every 16 cycles.
 module evm_divider #(
-  parameter bit ONE_COPY = 1'b0        // one copy per clone group, for the clone report
+  parameter int FRAME_START_COPIES = 1,  // copies of frame_start, the first for the mode and status
+  parameter bit ONE_COPY = 1'b0          // one copy per clone group, for the clone report
 ) (
-  input  logic        clk,             // gated, running while busy
-  input  logic        reset_n,
-  input  logic        frame_start,
-  input  logic [1:0]  modulation,
+  input  logic                          clk,                // gated, running while busy
+  input  logic                          reset_n,
+  input  logic [FRAME_START_COPIES-1:0] frame_start,
+  input  logic [1:0]                    modulation,
 
   // COMMANDS
-  input  logic        train_start,
-  input  logic        average_start,
-  output logic        busy,
+  input  logic                          train_start,
+  input  logic                          average_start,
+  output logic                          busy,
 
   // SUMS READ
-  output logic        sums_read,
-  output logic [7:0]  sums_read_address,
-  input  logic [63:0] sums_word,
+  output logic                          sums_read,
+  output logic [7:0]                    sums_read_address,
+  input  logic [63:0]                   sums_word,
 
   // COEFFICIENT WRITE
-  output logic        coef_write_valid,
-  output logic [7:0]  coef_write_address,
-  output logic [31:0] coef_write_data,
+  output logic                          coef_write_valid,
+  output logic [7:0]                    coef_write_address,
+  output logic [31:0]                   coef_write_data,
 
   // STATUS
-  output logic [4:0]  exponent,
-  output logic        train_pilots_ready,
-  output logic        train_done,
-  output logic        avg_pilots_ready,
-  output logic        avg_done
+  output logic [4:0]                    exponent,
+  output logic                          train_pilots_ready,
+  output logic                          train_done,
+  output logic                          avg_pilots_ready,
+  output logic                          avg_done
 );
 
   typedef enum logic [2:0] {
@@ -42,10 +43,11 @@ module evm_divider #(
   localparam logic [5:0] LAST_PILOT = 6'd57;
   localparam logic [5:0] LAST_BIN = 6'd63;
 
-  localparam int PHASE_COPIES = ONE_COPY ? 1 : 6;
+  localparam int CONTROL_COPIES = ONE_COPY ? 1 : 3;
+  localparam int PHASE_COPIES = ONE_COPY ? 1 : 2 + 2 * (1 + CONTROL_COPIES);
   localparam int MULTIPLIER_COPIES = ONE_COPY ? 1 : 3;
-  localparam int EXPONENT_COPIES = ONE_COPY ? 1 : 6;
-  localparam int DIGIT_COPIES = ONE_COPY ? 1 : 2;
+  localparam int EXPONENT_COPIES = ONE_COPY ? 1 : 9;
+  localparam int DIGIT_COPIES = ONE_COPY ? 1 : 3;
   localparam int SIGN_COPIES = ONE_COPY ? 1 : 3;
 
   mode_t      mode;
@@ -59,7 +61,8 @@ module evm_divider #(
   logic       weight_load;
 
   // Copy 0 sequences the slots and copy 1 steers the power sum. Each axis takes
-  // its slot start from one copy and its digit controls from the next.
+  // its slot start from one copy and its digit controls from the next
+  // CONTROL_COPIES, one for each digit bit.
   (* keep *) logic [PHASE_COPIES-1:0][3:0] clone_divider_phase_q;
 
   assign phase = clone_divider_phase_q[0];
@@ -76,21 +79,26 @@ module evm_divider #(
 
   // SLOT CONTROL OF THE AXES
 
-  logic [1:0]      axis_slot_start;
-  logic [1:0]      axis_digit_next;
-  logic [1:0][3:0] axis_digit_next_index;
+  logic [1:0]                          axis_slot_start;
+  logic [1:0][CONTROL_COPIES-1:0]      axis_digit_next;
+  logic [1:0][CONTROL_COPIES-1:0][3:0] axis_digit_next_index;
 
   for (genvar a = 0; a < 2; a++) begin : g_axis_control
+    localparam int FIRST = 2 + a * (1 + CONTROL_COPIES);
     logic [3:0] slot_phase;
-    logic [3:0] axis_phase;
-    logic [3:0] axis_phase_next;
 
-    assign slot_phase = clone_divider_phase_q[(2 * a + 2) % PHASE_COPIES];
-    assign axis_phase = clone_divider_phase_q[(2 * a + 3) % PHASE_COPIES];
-    assign axis_phase_next = (sweeping & (axis_phase == 4'd0)) ? 4'd3 : axis_phase + 4'd1;
+    assign slot_phase = clone_divider_phase_q[FIRST % PHASE_COPIES];
     assign axis_slot_start[a] = (sweeping | dividing) & (slot_phase == 4'd0);
-    assign axis_digit_next[a] = (sweeping | dividing) & (axis_phase_next >= 4'd3);
-    assign axis_digit_next_index[a] = axis_phase_next - 4'd3;
+
+    for (genvar c = 0; c < CONTROL_COPIES; c++) begin : g_control
+      logic [3:0] axis_phase;
+      logic [3:0] axis_phase_next;
+
+      assign axis_phase = clone_divider_phase_q[(FIRST + 1 + c) % PHASE_COPIES];
+      assign axis_phase_next = (sweeping & (axis_phase == 4'd0)) ? 4'd3 : axis_phase + 4'd1;
+      assign axis_digit_next[a][c] = (sweeping | dividing) & (axis_phase_next >= 4'd3);
+      assign axis_digit_next_index[a][c] = axis_phase_next - 4'd3;
+    end
   end
 
   // BIN ORDER
@@ -126,49 +134,74 @@ module evm_divider #(
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       mode <= IDLE;
-      clone_divider_phase_q <= '0;
       issue_bin <= FIRST_BIN;
       issue_done <= 1'b1;
-    end else if (frame_start) begin
+    end else if (frame_start[0]) begin
       mode <= IDLE;
       issue_done <= 1'b1;
     end else if (train_start) begin
       mode <= SWEEP;
-      clone_divider_phase_q <= {PHASE_COPIES{4'd14}};
       issue_bin <= FIRST_BIN;
       issue_done <= 1'b0;
     end else if (average_start) begin
       mode <= AVERAGE;
-      clone_divider_phase_q <= {PHASE_COPIES{4'd15}};
       issue_bin <= FIRST_BIN;
       issue_done <= 1'b0;
     end else begin
       case (mode)
         SWEEP: begin
-          clone_divider_phase_q <= {PHASE_COPIES{phase_next}};
           if (slot_start & issue_done) begin
             mode <= SCALE;
           end
         end
         SCALE: begin
           mode <= TRAIN;
-          clone_divider_phase_q <= {PHASE_COPIES{4'd15}};
           issue_bin <= FIRST_BIN;
           issue_done <= 1'b0;
         end
         TRAIN, AVERAGE: begin
-          clone_divider_phase_q <= {PHASE_COPIES{phase_next}};
           if (last_write) begin
             mode <= IDLE;
           end
         end
-        default: begin
-          clone_divider_phase_q <= '0;
-        end
+        default: ;
       endcase
       if (issue) begin
         issue_bin <= following_bin;
         issue_done <= issue_bin == LAST_BIN;
+      end
+    end
+  end
+
+  // The phase copies hold through frame_start like the mode register. Each
+  // takes its hold from one of the frame_start copies after the first.
+  localparam int PHASE_START_FIRST = (FRAME_START_COPIES > 1) ? 1 : 0;
+  localparam int PHASE_START_COPIES = FRAME_START_COPIES - PHASE_START_FIRST;
+
+  logic [3:0] phase_load;
+
+  always_comb begin
+    if (train_start) begin
+      phase_load = 4'd14;
+    end else if (average_start) begin
+      phase_load = 4'd15;
+    end else begin
+      case (mode)
+        SWEEP, TRAIN, AVERAGE: phase_load = phase_next;
+        SCALE:                 phase_load = 4'd15;
+        default:               phase_load = 4'd0;
+      endcase
+    end
+  end
+
+  for (genvar c = 0; c < PHASE_COPIES; c++) begin : g_clone_divider_phase_q
+    localparam int START = PHASE_START_FIRST + c * PHASE_START_COPIES / PHASE_COPIES;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        clone_divider_phase_q[c] <= '0;
+      end else if (!frame_start[START]) begin
+        clone_divider_phase_q[c] <= phase_load;
       end
     end
   end
@@ -195,7 +228,7 @@ module evm_divider #(
       quotient_bin <= '0;
       result_valid <= 1'b0;
       result_bin <= '0;
-    end else if (frame_start | train_start | average_start | (mode == SCALE)) begin
+    end else if (frame_start[0] | train_start | average_start | (mode == SCALE)) begin
       weight_valid <= 1'b0;
       product_valid <= 1'b0;
       quotient_valid <= 1'b0;
@@ -341,9 +374,10 @@ module evm_divider #(
   assign correlation_q = averaging ? sums_word[49:25] : sums_word[56:32];
 
   evm_divider_axis #(
-    .NEGATE       (1'b0),
-    .DIGIT_COPIES (DIGIT_COPIES),
-    .SIGN_COPIES  (SIGN_COPIES)
+    .NEGATE         (1'b0),
+    .DIGIT_COPIES   (DIGIT_COPIES),
+    .SIGN_COPIES    (SIGN_COPIES),
+    .CONTROL_COPIES (CONTROL_COPIES)
   ) u_axis_i (
     .clk              (clk),
     .reset_n          (reset_n),
@@ -359,9 +393,10 @@ module evm_divider #(
   );
 
   evm_divider_axis #(
-    .NEGATE       (1'b1),
-    .DIGIT_COPIES (DIGIT_COPIES),
-    .SIGN_COPIES  (SIGN_COPIES)
+    .NEGATE         (1'b1),
+    .DIGIT_COPIES   (DIGIT_COPIES),
+    .SIGN_COPIES    (SIGN_COPIES),
+    .CONTROL_COPIES (CONTROL_COPIES)
   ) u_axis_q (
     .clk              (clk),
     .reset_n          (reset_n),
@@ -480,7 +515,7 @@ module evm_divider #(
       coef_write_address <= '0;
       coef_write_data <= '0;
     end else begin
-      coef_write_valid <= dividing & (phase == 4'd1) & result_valid & ~frame_start;
+      coef_write_valid <= dividing & (phase == 4'd1) & result_valid & ~frame_start[0];
       coef_write_address <= {1'b0, averaging, result_bin};
       coef_write_data <= result_zero ? 32'd0 : {coefficient_q, coefficient_i};
     end
@@ -498,7 +533,7 @@ module evm_divider #(
       train_done <= 1'b0;
       avg_pilots_ready <= 1'b0;
       avg_done <= 1'b0;
-    end else if (frame_start) begin
+    end else if (frame_start[0]) begin
       train_pilots_ready <= 1'b0;
       train_done <= 1'b0;
       avg_pilots_ready <= 1'b0;

@@ -2,27 +2,28 @@
 module evm_divider_axis #(
   parameter bit NEGATE = 1'b0,         // the Q axis takes -R
   parameter int DIGIT_COPIES = 2,      // digit decode copies for each adder, at most 24 loads each
-  parameter int SIGN_COPIES = 3        // copies of the remainder sign
+  parameter int SIGN_COPIES = 3,       // copies of the remainder sign
+  parameter int CONTROL_COPIES = 1     // copies of the digit controls, one for each digit bit
 ) (
-  input  logic        clk,
-  input  logic        reset_n,
+  input  logic                           clk,
+  input  logic                           reset_n,
 
   // SLOT CONTROL
-  input  logic        slot_start,      // takes R, hands the product to the divide, rounds the last quotient
-  input  logic        digit_next,      // the next cycle takes a digit
-  input  logic [3:0]  digit_next_index,
+  input  logic                           slot_start,       // takes R, hands the product to the divide, rounds the last quotient
+  input  logic [CONTROL_COPIES-1:0]      digit_next,       // the next cycle takes a digit
+  input  logic [CONTROL_COPIES-1:0][3:0] digit_next_index,
 
   // OPERANDS
-  input  logic [24:0] correlation,     // R of this axis, at slot_start
-  input  logic [42:0] weight,          // K 2^s, held through the digits
-  input  logic [49:0] power,           // P of the bin in the divide
+  input  logic [24:0]                    correlation,      // R of this axis, at slot_start
+  input  logic [42:0]                    weight,           // K 2^s, held through the digits
+  input  logic [49:0]                    power,            // P of the bin in the divide
 
   // POWER TERM
-  output logic [26:0] square_term,     // digit times R, ones' complement
-  output logic        square_negate,
+  output logic [26:0]                    square_term,      // digit times R, ones' complement
+  output logic                           square_negate,
 
   // RESULT
-  output logic [15:0] coefficient      // bin after the divide, not yet zeroed for P = 0
+  output logic [15:0]                    coefficient       // bin after the divide, not yet zeroed for P = 0
 );
 
   // BOOTH DIGIT
@@ -49,13 +50,18 @@ module evm_divider_axis #(
 
   assign digit_source = {correlation_held[24], correlation_held, 1'b0};
 
+  // Each digit bit is selected under its own copy of the controls.
   always_comb begin
-    if (!digit_next) begin
-      digit_next_bits = 3'b000;
-    end else if (slot_start) begin
-      digit_next_bits = {correlation[1:0], 1'b0};
-    end else begin
-      digit_next_bits = digit_source[2 * digit_next_index +: 3];
+    int copy;
+    for (int k = 0; k < 3; k++) begin
+      copy = k * CONTROL_COPIES / 3;
+      if (!digit_next[copy]) begin
+        digit_next_bits[k] = 1'b0;
+      end else if (slot_start) begin
+        digit_next_bits[k] = k > 0 ? correlation[k - 1] : 1'b0;
+      end else begin
+        digit_next_bits[k] = digit_source[2 * digit_next_index[copy] + k];
+      end
     end
   end
 
