@@ -1,11 +1,12 @@
 // Bin lane: rotation, equalization, decision and error vector of one bin a cycle.
 module evm_bin_lane #(
-  parameter int ANGLE_COPIES = 2,  // copies of the tracker's cosine and sine registers
-  parameter bit ONE_COPY = 1'b0    // one copy per clone group, for the clone report
+  parameter int ANGLE_COPIES = 2,        // copies of the tracker's cosine and sine registers
+  parameter int FRAME_START_COPIES = 1,  // copies of frame_start, three for each frame sum
+  parameter bit ONE_COPY = 1'b0          // one copy per clone group, for the clone report
 ) (
   input  logic                          clk,
   input  logic                          reset_n,
-  input  logic                          frame_start,
+  input  logic [FRAME_START_COPIES-1:0]  frame_start,
   input  logic [1:0]                    modulation,
   input  logic [4:0]                    exponent,
 
@@ -839,6 +840,9 @@ module evm_bin_lane #(
     assign passed[k] = high_add[k] & high_total[k][20];
   end
 
+  // Sum k takes copy 3k of frame_start for bits 9:0 and the saturation flag,
+  // copy 3k + 1 for bits 19:10 and the high operands, and copy 3k + 2 for
+  // the high half.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       total <= '0;
@@ -847,25 +851,42 @@ module evm_bin_lane #(
       high_add <= '0;
       saturated <= '0;
       overflow_set <= 1'b0;
-    end else if (frame_start) begin
-      total <= '0;
-      high_add <= '0;
-      saturated <= '0;
-      overflow_set <= 1'b0;
     end else begin
-      overflow_set <= |passed;
+      if (frame_start[0]) begin
+        overflow_set <= 1'b0;
+      end else begin
+        overflow_set <= |passed;
+      end
       for (int k = 0; k < 2; k++) begin
-        high_add[k] <= measure & ~saturated[k];
-        addend_high[k] <= {8'd0, addend[k][31:20]};
-        carry_low[k] <= low_total[k][20];
-        if (saturated[k] | passed[k]) begin
+        if (frame_start[3 * k * FRAME_START_COPIES / 6]) begin
+          saturated[k] <= 1'b0;
+        end else if (passed[k]) begin
           saturated[k] <= 1'b1;
-          total[k] <= '1;
-        end else begin
-          if (measure) begin
-            total[k][19:0] <= low_total[k][19:0];
+        end
+
+        for (int band = 0; band < 2; band++) begin
+          if (frame_start[(3 * k + band) * FRAME_START_COPIES / 6]) begin
+            total[k][10 * band +: 10] <= '0;
+          end else if (saturated[k] | passed[k]) begin
+            total[k][10 * band +: 10] <= '1;
+          end else if (measure) begin
+            total[k][10 * band +: 10] <= low_total[k][10 * band +: 10];
           end
-          if (high_add[k]) begin
+        end
+
+        if (!frame_start[(3 * k + 1) * FRAME_START_COPIES / 6]) begin
+          addend_high[k] <= {8'd0, addend[k][31:20]};
+          carry_low[k] <= low_total[k][20];
+        end
+
+        if (frame_start[(3 * k + 2) * FRAME_START_COPIES / 6]) begin
+          high_add[k] <= 1'b0;
+          total[k][39:20] <= '0;
+        end else begin
+          high_add[k] <= measure & ~saturated[k];
+          if (saturated[k] | passed[k]) begin
+            total[k][39:20] <= '1;
+          end else if (high_add[k]) begin
             total[k][39:20] <= high_total[k][19:0];
           end
         end

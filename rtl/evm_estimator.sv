@@ -1,59 +1,60 @@
 // Channel estimator: LTF and pass sums, coefficient divider, coefficient memory and window port.
 module evm_estimator #(
-  parameter bit ONE_COPY = 1'b0        // one copy per clone group, for the clone report
+  parameter int FRAME_START_COPIES = 1,  // copies of frame_start, the first for the estimator
+  parameter bit ONE_COPY = 1'b0          // one copy per clone group, for the clone report
 ) (
-  input  logic        clk,
-  input  logic        reset_n,
-  input  logic        scan_en,
+  input  logic                          clk,
+  input  logic                          reset_n,
+  input  logic                          scan_en,
 
   // FRAME
-  input  logic        frame_start,
-  input  logic        frame_active,
-  input  logic [1:0]  modulation,
+  input  logic [FRAME_START_COPIES-1:0] frame_start,
+  input  logic                          frame_active,
+  input  logic [1:0]                    modulation,
 
   // LTF SPECTRA
-  input  logic        ltf_valid,
-  input  logic        ltf_block,
-  input  logic [5:0]  ltf_bin,
-  input  logic [15:0] ltf_i,
-  input  logic [15:0] ltf_q,
+  input  logic                          ltf_valid,
+  input  logic                          ltf_block,
+  input  logic [5:0]                    ltf_bin,
+  input  logic [15:0]                   ltf_i,
+  input  logic [15:0]                   ltf_q,
 
   // DIVIDER STATUS
-  input  logic        avg_start,
-  output logic        train_pilots_ready,
-  output logic        train_done,
-  output logic        avg_pilots_ready,
-  output logic        avg_done,
-  output logic [4:0]  exponent,
+  input  logic                          avg_start,
+  output logic                          train_pilots_ready,
+  output logic                          train_done,
+  output logic                          avg_pilots_ready,
+  output logic                          avg_done,
+  output logic [4:0]                    exponent,
 
   // LANE COEFFICIENT READ
-  input  logic        coef_read,
-  input  logic        coef_region,
-  input  logic [5:0]  coef_bin,
-  output logic [31:0] coef_word,       // captured at E1
+  input  logic                          coef_read,
+  input  logic                          coef_region,
+  input  logic [5:0]                    coef_bin,
+  output logic [31:0]                   coef_word,          // captured at E1
 
   // DIVIDER WRITES FOR THE TRACKER
-  output logic        coef_write_valid,
-  output logic [7:0]  coef_write_address,
-  output logic [31:0] coef_write_data,
+  output logic                          coef_write_valid,
+  output logic [7:0]                    coef_write_address,
+  output logic [31:0]                   coef_write_data,
 
   // LANE ACCUMULATION
-  input  logic        acc_valid,
-  input  logic        acc_pass,        // 0 pass one, 1 pass two
-  input  logic        acc_first,
-  input  logic [5:0]  acc_bin,
-  input  logic [17:0] acc_corr_i,
-  input  logic [17:0] acc_corr_q,
-  input  logic [6:0]  acc_energy,
-  input  logic [31:0] acc_error,
+  input  logic                          acc_valid,
+  input  logic                          acc_pass,           // 0 pass one, 1 pass two
+  input  logic                          acc_first,
+  input  logic [5:0]                    acc_bin,
+  input  logic [17:0]                   acc_corr_i,
+  input  logic [17:0]                   acc_corr_q,
+  input  logic [6:0]                    acc_energy,
+  input  logic [31:0]                   acc_error,
 
   // WINDOW
-  input  logic        window_request,
-  input  logic        window_tag,
-  input  logic [7:0]  window_address,  // 7:6 region, 5:0 bin
-  output logic        window_reply_valid,
-  output logic        window_reply_tag,
-  output logic [31:0] window_reply_data
+  input  logic                          window_request,
+  input  logic                          window_tag,
+  input  logic [7:0]                    window_address,     // 7:6 region, 5:0 bin
+  output logic                          window_reply_valid,
+  output logic                          window_reply_tag,
+  output logic [31:0]                   window_reply_data
 );
 
   // bins 1 to 26 and 38 to 63
@@ -306,7 +307,7 @@ module evm_estimator #(
       ltf_count <= '0;
       ltf_complete <= 1'b0;
       avg_pending <= 1'b0;
-    end else if (frame_start) begin
+    end else if (frame_start[0]) begin
       ltf_count <= '0;
       ltf_complete <= 1'b0;
       avg_pending <= 1'b0;
@@ -329,6 +330,9 @@ module evm_estimator #(
 
   // DIVIDER
 
+  // The divider takes the copies of frame_start after the first.
+  localparam int DIVIDER_START_COPIES = (FRAME_START_COPIES > 1) ? FRAME_START_COPIES - 1 : 1;
+
   logic        divider_clk;
   logic        divider_busy;
   logic        divider_read;
@@ -336,17 +340,18 @@ module evm_estimator #(
 
   evm_clock_gate u_divider_gate (
     .clk         (clk),
-    .enable      (divider_busy | frame_start | train_start | average_start),
+    .enable      (divider_busy | frame_start[0] | train_start | average_start),
     .test_enable (scan_en),
     .gated_clk   (divider_clk)
   );
 
   evm_divider #(
-    .ONE_COPY (ONE_COPY)
+    .FRAME_START_COPIES (DIVIDER_START_COPIES),
+    .ONE_COPY           (ONE_COPY)
   ) u_divider (
     .clk                (divider_clk),
     .reset_n            (reset_n),
-    .frame_start        (frame_start),
+    .frame_start        (frame_start[FRAME_START_COPIES - DIVIDER_START_COPIES +: DIVIDER_START_COPIES]),
     .modulation         (modulation),
     .train_start        (train_start),
     .average_start      (average_start),

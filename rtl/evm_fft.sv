@@ -1,22 +1,24 @@
 // 64-point FFT unit: sample counting, cyclic-prefix removal and a radix-2^2 delay-feedback pipeline.
 module evm_fft #(
-  parameter bit ONE_COPY = 1'b0      // one copy per clone group, for the clone report
+  parameter int SAMPLE_VALID_COPIES = 1,  // copies of the sample valid
+  parameter int FRAME_START_COPIES = 1,   // copies of frame_start
+  parameter bit ONE_COPY = 1'b0           // one copy per clone group, for the clone report
 ) (
-  input  logic        clk,
-  input  logic        reset_n,
-  input  logic        frame_start,
-  input  logic [6:0]  symbols,
-  input  logic        skip_signal,
-  input  logic        sample_valid,
-  input  logic [11:0] sample_i,
-  input  logic [11:0] sample_q,
-  output logic        last_sample,
-  output logic        drain_done,
-  output logic        out_valid,
-  output logic [6:0]  out_block,
-  output logic [5:0]  out_position,
-  output logic [15:0] out_i,
-  output logic [15:0] out_q
+  input  logic                           clk,
+  input  logic                           reset_n,
+  input  logic [FRAME_START_COPIES-1:0]  frame_start,
+  input  logic [6:0]                     symbols,
+  input  logic                           skip_signal,
+  input  logic [SAMPLE_VALID_COPIES-1:0] sample_valid,
+  input  logic [11:0]                    sample_i,
+  input  logic [11:0]                    sample_q,
+  output logic                           last_sample,
+  output logic                           drain_done,
+  output logic                           out_valid,
+  output logic [6:0]                     out_block,
+  output logic [5:0]                     out_position,
+  output logic [15:0]                    out_i,
+  output logic [15:0]                    out_q
 );
 
   // PIPELINE PLAN
@@ -143,7 +145,11 @@ module evm_fft #(
   (* keep *) logic [RESTART_COPIES-1:0]       clone_fft_restart_q;
 
   // FRAME COUNTING
-  assign take = sample_valid & ~frame_start & (segment_q != IDLE);
+  // The first copies of frame_start and the sample valid serve the counting
+  // and the I input, the last copies the pipeline and the Q input. The copies
+  // are read from the ports, because a local name for one would become the
+  // name of its flop in the netlist.
+  assign take = sample_valid[0] & ~frame_start[0] & (segment_q != IDLE);
   assign transform = (segment_q == TRAINING) | (segment_q == DATA);
   assign last_sample = (segment_q == DATA) & (count_q == 7'd63) & (symbols_left_q == 7'd1);
 
@@ -165,7 +171,7 @@ module evm_fft #(
       symbols_left_q <= '0;
       skip_q <= 1'b0;
       last_block_q <= '0;
-    end else if (frame_start) begin
+    end else if (frame_start[0]) begin
       segment_q <= GUARD;
       count_q <= 7'd1;
       symbols_left_q <= symbols;
@@ -194,7 +200,7 @@ module evm_fft #(
   // to flush the pipeline. Stalls between samples can have any length. The
   // request is registered beside the input pins, in copies that each feed
   // one share of the enable copies across the unit.
-  assign advance = ~frame_start & ((take & transform) | (drain_q != '0));
+  assign advance = ~frame_start[FRAME_START_COPIES-1] & ((take & transform) | (drain_q != '0));
 
   for (genvar copy = 0; copy < REQUEST_COPIES; copy++) begin : g_request
     (* keep *)
@@ -210,7 +216,7 @@ module evm_fft #(
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       drain_q <= '0;
-    end else if (frame_start) begin
+    end else if (frame_start[FRAME_START_COPIES-1]) begin
       drain_q <= '0;
     end else if (take & last_sample) begin
       drain_q <= 7'(LATENCY);
@@ -249,8 +255,8 @@ module evm_fft #(
       in_i_q <= '0;
       in_q_q <= '0;
     end else begin
-      sample_i_q <= sample_valid ? sample_i : '0;
-      sample_q_q <= sample_valid ? sample_q : '0;
+      sample_i_q <= sample_valid[0] ? sample_i : '0;
+      sample_q_q <= sample_valid[SAMPLE_VALID_COPIES-1] ? sample_q : '0;
       in_i_q <= sample_i_q;
       in_q_q <= sample_q_q;
     end
@@ -268,7 +274,7 @@ module evm_fft #(
       if (!reset_n) begin
         clone_fft_restart_q[copy] <= 1'b0;
       end else begin
-        clone_fft_restart_q[copy] <= frame_start;
+        clone_fft_restart_q[copy] <= frame_start[FRAME_START_COPIES-1];
       end
     end
   end
@@ -752,9 +758,9 @@ module evm_fft #(
       final_q <= 1'b0;
       drain_done <= 1'b0;
     end else begin
-      out_valid <= emit & ~frame_start & ~clone_fft_restart_q[0];
-      final_q <= emit & ~frame_start & ~clone_fft_restart_q[0] & (block_q == last_block_q) & (position_q == 6'd63);
-      drain_done <= final_q & ~frame_start;
+      out_valid <= emit & ~frame_start[FRAME_START_COPIES-1] & ~clone_fft_restart_q[0];
+      final_q <= emit & ~frame_start[FRAME_START_COPIES-1] & ~clone_fft_restart_q[0] & (block_q == last_block_q) & (position_q == 6'd63);
+      drain_done <= final_q & ~frame_start[FRAME_START_COPIES-1];
       if (clone_fft_restart_q[RESTART_COPIES-1]) begin
         lead_q <= '0;
         position_q <= '0;

@@ -3,95 +3,103 @@ module evm_sequencer #(
   parameter int FRAME_BANKS = 4,
   parameter int ACCUMULATE_CYCLES = 14,  // last pass-one slot to avg_start, after its last sums write
   parameter int FINISH_CYCLES = 15,      // last pass-two slot to DONE, after its last sums write
+  parameter int SAMPLE_VALID_COPIES = 1,
+  parameter int FFT_START_COPIES = 1,
+  parameter int LANE_START_COPIES = 1,
+  parameter int ESTIMATOR_START_COPIES = 1,
+  parameter int PARITY_COPIES = 1,
   parameter bit ONE_COPY = 1'b0          // one copy per clone group, for the clone report
 ) (
-  input  logic        clk,
-  input  logic        reset_n,
+  input  logic                              clk,
+  input  logic                              reset_n,
 
   // SETUP LEVELS
-  input  logic        enable,
-  input  logic        hold,
-  input  logic        irq_enable,
-  input  logic        skip_signal_setup,
-  input  logic [6:0]  symbols_setup,
-  input  logic [1:0]  modulation_setup,
+  input  logic                              enable,
+  input  logic                              hold,
+  input  logic                              irq_enable,
+  input  logic                              skip_signal_setup,
+  input  logic [6:0]                        symbols_setup,
+  input  logic [1:0]                        modulation_setup,
 
   // SAMPLE STREAM
-  input  logic        s_axis_tvalid,
-  input  logic        s_axis_tuser,
-  input  logic [23:0] s_axis_tdata,
-  output logic        s_axis_tready,
-  output logic        sample_valid,
-  output logic [11:0] sample_i,
-  output logic [11:0] sample_q,
+  input  logic                              s_axis_tvalid,
+  input  logic                              s_axis_tuser,
+  input  logic [23:0]                       s_axis_tdata,
+  output logic                              s_axis_tready,
+  output logic [SAMPLE_VALID_COPIES-1:0]    sample_valid,
+  output logic [11:0]                       sample_i,
+  output logic [11:0]                       sample_q,
 
   // FRAME SETUP
-  output logic        frame_start,          // with the first sample of a frame
-  output logic        frame_start_fft,      // copies of frame_start
-  output logic        frame_start_lane,
-  output logic        frame_active,
-  output logic [6:0]  symbols,
-  output logic [1:0]  modulation,
-  output logic        skip_signal,
+  output logic                              frame_start,           // with the first sample of a frame
+  output logic [FFT_START_COPIES-1:0]       frame_start_fft,       // copies of frame_start
+  output logic [LANE_START_COPIES-1:0]      frame_start_lane,
+  output logic [ESTIMATOR_START_COPIES-1:0] frame_start_estimator,
+  output logic                              frame_active,
+  output logic [6:0]                        symbols,
+  output logic [1:0]                        modulation,
+  output logic                              skip_signal,
 
   // FRAME BUFFER
-  input  logic        stored_valid,          // last word of a symbol written
-  input  logic [6:0]  stored_symbol,
-  output logic        read_enable,
-  output logic        read_tracker,
-  output logic [2:0]  read_bank,
-  output logic [8:0]  read_address,
+  input  logic                              stored_valid,          // last word of a symbol written
+  input  logic [6:0]                        stored_symbol,
+  output logic                              read_enable,
+  output logic                              read_tracker,
+  output logic [2:0]                        read_bank,
+  output logic [8:0]                        read_address,
 
   // ESTIMATOR
-  input  logic        train_pilots_ready,
-  input  logic        train_done,
-  input  logic        avg_pilots_ready,
-  input  logic        avg_done,
-  output logic        avg_start,
-  output logic        coef_read,
-  output logic        coef_region,
-  output logic [5:0]  coef_bin,
+  input  logic                              train_pilots_ready,
+  input  logic                              train_done,
+  input  logic                              avg_pilots_ready,
+  input  logic                              avg_done,
+  output logic                              avg_start,
+  output logic                              coef_read,
+  output logic                              coef_region,
+  output logic [5:0]                        coef_bin,
 
   // SLOTS
-  output logic        slot_valid,
-  output logic [1:0]  slot_pass,
-  output logic [6:0]  slot_symbol,
-  output logic [6:0]  slot_symbol_track,    // copy of slot_symbol
-  output logic [4:0]  slot_word,
-  output logic        slot_half,
+  output logic                              slot_valid,
+  output logic [1:0]                        slot_pass,
+  output logic [6:0]                        slot_symbol,
+  output logic [PARITY_COPIES-1:0]          slot_parity,           // copies of slot_symbol[0]
+  output logic [4:0]                        slot_word,
+  output logic                              slot_half,
 
   // TRACKER
-  input  logic        coef_write_valid,      // divider write, snooped by the tracker
-  input  logic        track_ready,
-  output logic        pass_start,
-  output logic        track_read,
-  output logic [6:0]  track_symbol,
-  output logic [4:0]  track_word,
+  input  logic                              coef_write_valid,      // divider write, snooped by the tracker
+  input  logic                              track_ready,
+  output logic                              pass_start,
+  output logic                              track_read,
+  output logic [6:0]                        track_symbol,
+  output logic [4:0]                        track_word,
 
   // RESULTS
-  output logic        res_read,
-  input  logic        overflow_set,
+  output logic                              res_read,
+  input  logic                              overflow_set,
 
   // STATUS
-  input  logic        clear_done,
-  input  logic        clear_restarted,
-  input  logic        clear_overflow,
-  output logic        busy,
-  output logic        done,
-  output logic        restarted,
-  output logic        overflow,
-  output logic        core_in_reset,
-  output logic        irq,
+  input  logic                              clear_done,
+  input  logic                              clear_restarted,
+  input  logic                              clear_overflow,
+  output logic                              busy,
+  output logic                              done,
+  output logic                              restarted,
+  output logic                              overflow,
+  output logic                              core_in_reset,
+  output logic                              irq,
 
   // CLOCK-GATE ENABLES
-  output logic        fft_clock_enable,
-  output logic        lane_clock_enable,
-  output logic        tracker_clock_enable
+  output logic                              fft_clock_enable,
+  output logic                              lane_clock_enable,
+  output logic                              tracker_clock_enable
 );
 
   localparam int MAX_SYMBOLS = 16 * FRAME_BANKS;
-  localparam int FRAME_START_COPIES = ONE_COPY ? 1 : 3;
-  localparam int SLOT_SYMBOL_COPIES = ONE_COPY ? 1 : 2;
+  localparam int FRAME_START_COPIES = ONE_COPY ? 1 : 1 + FFT_START_COPIES + LANE_START_COPIES + ESTIMATOR_START_COPIES;
+  localparam int FFT_START_FIRST = 1;
+  localparam int LANE_START_FIRST = FFT_START_FIRST + FFT_START_COPIES;
+  localparam int ESTIMATOR_START_FIRST = LANE_START_FIRST + LANE_START_COPIES;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -148,13 +156,23 @@ module evm_sequencer #(
     end
   end
 
-  // Copy 0 serves this unit, the frame buffer and the estimator, copy 1 the
-  // FFT and copy 2 the lane.
+  // Copy 0 serves this unit and the frame buffer, the others go in turn to
+  // the FFT, the lane and the estimator.
   (* keep *) logic [FRAME_START_COPIES-1:0] clone_frame_start_q;
 
   assign frame_start = clone_frame_start_q[0];
-  assign frame_start_fft = clone_frame_start_q[1 % FRAME_START_COPIES];
-  assign frame_start_lane = clone_frame_start_q[2 % FRAME_START_COPIES];
+
+  for (genvar c = 0; c < FFT_START_COPIES; c++) begin : g_frame_start_fft
+    assign frame_start_fft[c] = clone_frame_start_q[(FFT_START_FIRST + c) % FRAME_START_COPIES];
+  end
+
+  for (genvar c = 0; c < LANE_START_COPIES; c++) begin : g_frame_start_lane
+    assign frame_start_lane[c] = clone_frame_start_q[(LANE_START_FIRST + c) % FRAME_START_COPIES];
+  end
+
+  for (genvar c = 0; c < ESTIMATOR_START_COPIES; c++) begin : g_frame_start_estimator
+    assign frame_start_estimator[c] = clone_frame_start_q[(ESTIMATOR_START_FIRST + c) % FRAME_START_COPIES];
+  end
 
   // Each copy has its own process, so that synthesis does not fold the copies
   // into one flop as a sign extension.
@@ -168,13 +186,26 @@ module evm_sequencer #(
     end
   end
 
+  // The FFT takes the sample valid in copies, one for each input register.
+  (* keep *) logic [SAMPLE_VALID_COPIES-1:0] clone_sample_valid_q;
+
+  assign sample_valid = clone_sample_valid_q;
+
+  for (genvar c = 0; c < SAMPLE_VALID_COPIES; c++) begin : g_clone_sample_valid_q
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        clone_sample_valid_q[c] <= 1'b0;
+      end else begin
+        clone_sample_valid_q[c] <= start | (accept & (phase == INPUT));
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      sample_valid <= 1'b0;
       sample_i <= '0;
       sample_q <= '0;
     end else begin
-      sample_valid <= start | (accept & (phase == INPUT));
       if (accept) begin
         sample_i <= s_axis_tdata[11:0];
         sample_q <= s_axis_tdata[23:12];
@@ -430,17 +461,27 @@ module evm_sequencer #(
     end
   end
 
-  // Copy 0 serves this unit and the lane, copy 1 the tracker.
-  (* keep *) logic [SLOT_SYMBOL_COPIES-1:0][6:0] clone_slot_symbol_q;
+  // The tracker reads only the symbol parity, in copies that each select a
+  // band of its phase and slope bits.
+  (* keep *) logic [PARITY_COPIES-1:0] clone_slot_parity_q;
 
-  assign slot_symbol = clone_slot_symbol_q[0];
-  assign slot_symbol_track = clone_slot_symbol_q[SLOT_SYMBOL_COPIES - 1];
+  assign slot_parity = clone_slot_parity_q;
+
+  for (genvar c = 0; c < PARITY_COPIES; c++) begin : g_clone_slot_parity_q
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        clone_slot_parity_q[c] <= 1'b0;
+      end else begin
+        clone_slot_parity_q[c] <= slot_symbol_next[0];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       slot_valid <= 1'b0;
       slot_pass <= 2'd1;
-      clone_slot_symbol_q <= '0;
+      slot_symbol <= '0;
       slot_index <= '0;
       track_read <= 1'b0;
       track_symbol <= '0;
@@ -454,7 +495,7 @@ module evm_sequencer #(
       coef_bin <= '0;
     end else begin
       slot_valid <= slot_valid_next;
-      clone_slot_symbol_q <= {SLOT_SYMBOL_COPIES{slot_symbol_next}};
+      slot_symbol <= slot_symbol_next;
       slot_index <= slot_index_next;
       if (start) begin
         slot_pass <= 2'd1;

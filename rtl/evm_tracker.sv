@@ -1,6 +1,7 @@
 // Pilot tracker: common phase and slope per symbol, and the angle of each bin slot.
 module evm_tracker #(
   parameter int ANGLE_COPIES = 2,  // copies of the cosine and sine registers
+  parameter int PARITY_COPIES = 3, // copies of the slot symbol parity
   parameter bit ONE_COPY = 1'b0    // one copy per clone group, for the clone report
 ) (
   input  logic                          clk,
@@ -22,7 +23,7 @@ module evm_tracker #(
 
   // SLOTS
   input  logic [1:0]                    slot_pass,           // 1 or 2, also during the prologue
-  input  logic [6:0]                    slot_symbol,
+  input  logic [PARITY_COPIES-1:0]      slot_parity,         // bit 0 of the slot symbol
   input  logic [4:0]                    slot_word,
   input  logic                          slot_half,
   output logic [ANGLE_COPIES-1:0][15:0] cos,                 // from E3
@@ -574,6 +575,19 @@ module evm_tracker #(
   (* keep *) logic [TABLE_FOLD_COPIES-1:0]      clone_table_mirrored_q;
   (* keep *) logic [TABLE_STEP_COPIES-1:0][7:0] clone_table_step_q;
 
+  // Parity copies each select a band of the phase and slope bits.
+  logic [15:0] phase_selected;
+  logic [19:0] slope_selected;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      phase_selected[i] = phase[slot_parity[i * PARITY_COPIES / 36]][i];
+    end
+    for (int i = 0; i < 20; i++) begin
+      slope_selected[i] = slope[slot_parity[(16 + i) * PARITY_COPIES / 36]][i];
+    end
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       clone_angle_subcarrier_q <= '0;
@@ -581,8 +595,8 @@ module evm_tracker #(
       angle_slope <= '0;
     end else begin
       clone_angle_subcarrier_q <= {SUBCARRIER_COPIES{slot_half, slot_word}};
-      angle_offset <= phase[slot_symbol[0]] + 16'd32;
-      angle_slope <= signed'(slope[slot_symbol[0]]);
+      angle_offset <= phase_selected + 16'd32;
+      angle_slope <= signed'(slope_selected);
     end
   end
 

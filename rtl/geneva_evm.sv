@@ -49,6 +49,11 @@ module geneva_evm #(
 );
 
   localparam int ANGLE_COPIES = ONE_COPY ? 1 : 2;
+  localparam int SAMPLE_VALID_COPIES = ONE_COPY ? 1 : 2;     // one for each FFT input register
+  localparam int FFT_START_COPIES = ONE_COPY ? 1 : 2;        // frame counting and pipeline
+  localparam int LANE_START_COPIES = ONE_COPY ? 1 : 6;       // three for each frame sum
+  localparam int ESTIMATOR_START_COPIES = ONE_COPY ? 1 : 5;  // estimator, divider mode and three for the divider phase
+  localparam int PARITY_COPIES = ONE_COPY ? 1 : 5;           // tracker phase and slope select
 
   // RESETS
 
@@ -174,12 +179,9 @@ module geneva_evm #(
 
   // SEQUENCER
 
-  logic        sample_valid;
   logic [11:0] sample_i;
   logic [11:0] sample_q;
   logic        frame_start;
-  logic        frame_start_fft;
-  logic        frame_start_lane;
   logic        frame_active;
   logic [6:0]  symbols;
   logic [1:0]  modulation;
@@ -201,7 +203,6 @@ module geneva_evm #(
   logic        slot_valid;
   logic [1:0]  slot_pass;
   logic [6:0]  slot_symbol;
-  logic [6:0]  slot_symbol_track;
   logic [4:0]  slot_word;
   logic        slot_half;
   logic        coef_write_valid;
@@ -212,72 +213,84 @@ module geneva_evm #(
   logic [4:0]  track_word;
   logic        overflow_set;
 
+  logic [SAMPLE_VALID_COPIES-1:0]    sample_valid;
+  logic [FFT_START_COPIES-1:0]       frame_start_fft;
+  logic [LANE_START_COPIES-1:0]      frame_start_lane;
+  logic [ESTIMATOR_START_COPIES-1:0] frame_start_estimator;
+  logic [PARITY_COPIES-1:0]          slot_parity;
+
   evm_sequencer #(
-    .FRAME_BANKS (FRAME_BANKS),
-    .ONE_COPY    (ONE_COPY)
+    .FRAME_BANKS            (FRAME_BANKS),
+    .SAMPLE_VALID_COPIES    (SAMPLE_VALID_COPIES),
+    .FFT_START_COPIES       (FFT_START_COPIES),
+    .LANE_START_COPIES      (LANE_START_COPIES),
+    .ESTIMATOR_START_COPIES (ESTIMATOR_START_COPIES),
+    .PARITY_COPIES          (PARITY_COPIES),
+    .ONE_COPY               (ONE_COPY)
   ) u_sequencer (
-    .clk                  (clk),
-    .reset_n              (core_reset_n),
-    .enable               (setup_enable),
-    .hold                 (setup_hold),
-    .irq_enable           (setup_irq_enable),
-    .skip_signal_setup    (setup_skip_signal),
-    .symbols_setup        (setup_symbols),
-    .modulation_setup     (setup_modulation),
-    .s_axis_tvalid        (s_axis_tvalid),
-    .s_axis_tuser         (s_axis_tuser),
-    .s_axis_tdata         (s_axis_tdata),
-    .s_axis_tready        (s_axis_tready),
-    .sample_valid         (sample_valid),
-    .sample_i             (sample_i),
-    .sample_q             (sample_q),
-    .frame_start          (frame_start),
-    .frame_start_fft      (frame_start_fft),
-    .frame_start_lane     (frame_start_lane),
-    .frame_active         (frame_active),
-    .symbols              (symbols),
-    .modulation           (modulation),
-    .skip_signal          (skip_signal),
-    .stored_valid         (stored_valid),
-    .stored_symbol        (stored_symbol),
-    .read_enable          (read_enable),
-    .read_tracker         (read_tracker),
-    .read_bank            (read_bank),
-    .read_address         (read_address),
-    .train_pilots_ready   (train_pilots_ready),
-    .train_done           (train_done),
-    .avg_pilots_ready     (avg_pilots_ready),
-    .avg_done             (avg_done),
-    .avg_start            (avg_start),
-    .coef_read            (coef_read),
-    .coef_region          (coef_region),
-    .coef_bin             (coef_bin),
-    .slot_valid           (slot_valid),
-    .slot_pass            (slot_pass),
-    .slot_symbol          (slot_symbol),
-    .slot_symbol_track    (slot_symbol_track),
-    .slot_word            (slot_word),
-    .slot_half            (slot_half),
-    .coef_write_valid     (coef_write_valid),
-    .track_ready          (track_ready),
-    .pass_start           (pass_start),
-    .track_read           (track_read),
-    .track_symbol         (track_symbol),
-    .track_word           (track_word),
-    .res_read             (res_read),
-    .overflow_set         (overflow_set),
-    .clear_done           (clear_done),
-    .clear_restarted      (clear_restarted),
-    .clear_overflow       (clear_overflow),
-    .busy                 (busy),
-    .done                 (done),
-    .restarted            (restarted),
-    .overflow             (overflow),
-    .core_in_reset        (core_in_reset),
-    .irq                  (irq),
-    .fft_clock_enable     (fft_clock_enable),
-    .lane_clock_enable    (lane_clock_enable),
-    .tracker_clock_enable (tracker_clock_enable)
+    .clk                   (clk),
+    .reset_n               (core_reset_n),
+    .enable                (setup_enable),
+    .hold                  (setup_hold),
+    .irq_enable            (setup_irq_enable),
+    .skip_signal_setup     (setup_skip_signal),
+    .symbols_setup         (setup_symbols),
+    .modulation_setup      (setup_modulation),
+    .s_axis_tvalid         (s_axis_tvalid),
+    .s_axis_tuser          (s_axis_tuser),
+    .s_axis_tdata          (s_axis_tdata),
+    .s_axis_tready         (s_axis_tready),
+    .sample_valid          (sample_valid),
+    .sample_i              (sample_i),
+    .sample_q              (sample_q),
+    .frame_start           (frame_start),
+    .frame_start_fft       (frame_start_fft),
+    .frame_start_lane      (frame_start_lane),
+    .frame_start_estimator (frame_start_estimator),
+    .frame_active          (frame_active),
+    .symbols               (symbols),
+    .modulation            (modulation),
+    .skip_signal           (skip_signal),
+    .stored_valid          (stored_valid),
+    .stored_symbol         (stored_symbol),
+    .read_enable           (read_enable),
+    .read_tracker          (read_tracker),
+    .read_bank             (read_bank),
+    .read_address          (read_address),
+    .train_pilots_ready    (train_pilots_ready),
+    .train_done            (train_done),
+    .avg_pilots_ready      (avg_pilots_ready),
+    .avg_done              (avg_done),
+    .avg_start             (avg_start),
+    .coef_read             (coef_read),
+    .coef_region           (coef_region),
+    .coef_bin              (coef_bin),
+    .slot_valid            (slot_valid),
+    .slot_pass             (slot_pass),
+    .slot_symbol           (slot_symbol),
+    .slot_parity           (slot_parity),
+    .slot_word             (slot_word),
+    .slot_half             (slot_half),
+    .coef_write_valid      (coef_write_valid),
+    .track_ready           (track_ready),
+    .pass_start            (pass_start),
+    .track_read            (track_read),
+    .track_symbol          (track_symbol),
+    .track_word            (track_word),
+    .res_read              (res_read),
+    .overflow_set          (overflow_set),
+    .clear_done            (clear_done),
+    .clear_restarted       (clear_restarted),
+    .clear_overflow        (clear_overflow),
+    .busy                  (busy),
+    .done                  (done),
+    .restarted             (restarted),
+    .overflow              (overflow),
+    .core_in_reset         (core_in_reset),
+    .irq                   (irq),
+    .fft_clock_enable      (fft_clock_enable),
+    .lane_clock_enable     (lane_clock_enable),
+    .tracker_clock_enable  (tracker_clock_enable)
   );
 
   // FFT
@@ -291,7 +304,9 @@ module geneva_evm #(
   // last_sample and drain_done stay open: the sequencer counts samples for
   // s_axis_tready and waits for the last stored word instead.
   evm_fft #(
-    .ONE_COPY (ONE_COPY)
+    .SAMPLE_VALID_COPIES (SAMPLE_VALID_COPIES),
+    .FRAME_START_COPIES  (FFT_START_COPIES),
+    .ONE_COPY            (ONE_COPY)
   ) u_fft (
     .clk          (fft_clk),
     .reset_n      (core_reset_n),
@@ -358,12 +373,13 @@ module geneva_evm #(
   assign ltf_bin = {fft_position[0], fft_position[1], fft_position[2], fft_position[3], fft_position[4], fft_position[5]};
 
   evm_estimator #(
-    .ONE_COPY (ONE_COPY)
+    .FRAME_START_COPIES (ESTIMATOR_START_COPIES),
+    .ONE_COPY           (ONE_COPY)
   ) u_estimator (
     .clk                (clk),
     .reset_n            (core_reset_n),
     .scan_en            (scan_en),
-    .frame_start        (frame_start),
+    .frame_start        (frame_start_estimator),
     .frame_active       (frame_active),
     .modulation         (modulation),
     .ltf_valid          (ltf_valid),
@@ -406,8 +422,9 @@ module geneva_evm #(
   logic [ANGLE_COPIES-1:0][15:0] sin;
 
   evm_tracker #(
-    .ONE_COPY     (ONE_COPY),
-    .ANGLE_COPIES (ANGLE_COPIES)
+    .ONE_COPY      (ONE_COPY),
+    .ANGLE_COPIES  (ANGLE_COPIES),
+    .PARITY_COPIES (PARITY_COPIES)
   ) u_tracker (
     .clk                (tracker_clk),
     .reset_n            (core_reset_n),
@@ -422,7 +439,7 @@ module geneva_evm #(
     .track_word_data    (track_word_data),
     .track_ready        (track_ready),
     .slot_pass          (slot_pass),
-    .slot_symbol        (slot_symbol_track),
+    .slot_parity        (slot_parity),
     .slot_word          (slot_word),
     .slot_half          (slot_half),
     .cos                (cos),
@@ -432,8 +449,9 @@ module geneva_evm #(
   // BIN LANE
 
   evm_bin_lane #(
-    .ONE_COPY     (ONE_COPY),
-    .ANGLE_COPIES (ANGLE_COPIES)
+    .ONE_COPY           (ONE_COPY),
+    .ANGLE_COPIES       (ANGLE_COPIES),
+    .FRAME_START_COPIES (LANE_START_COPIES)
   ) u_bin_lane (
     .clk              (lane_clk),
     .reset_n          (core_reset_n),
