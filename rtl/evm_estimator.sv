@@ -65,6 +65,7 @@ module evm_estimator #(
 
   localparam int FIRST_COPIES = ONE_COPY ? 1 : 3;
   localparam int WINDOW_COPIES = ONE_COPY ? 1 : 2;
+  localparam int TAKE_COPIES = ONE_COPY ? 1 : 2;
 
   typedef enum logic [1:0] {
     SUM_LTF,
@@ -431,7 +432,6 @@ module evm_estimator #(
       window_state <= WINDOW_IDLE;
       window_reply_valid <= 1'b0;
       window_reply_tag <= 1'b0;
-      window_reply_data <= '0;
     end else begin
       case (window_state)
         WINDOW_IDLE: begin
@@ -439,7 +439,6 @@ module evm_estimator #(
             window_reply_tag <= window_tag_held;
             if (window_null) begin
               window_reply_valid <= 1'b1;
-              window_reply_data <= '0;
               window_state <= WINDOW_REPLY;
             end else begin
               window_state <= WINDOW_READ;
@@ -451,7 +450,6 @@ module evm_estimator #(
         end
         WINDOW_TAKE: begin
           window_reply_valid <= 1'b1;
-          window_reply_data <= window_data;
           window_state <= WINDOW_REPLY;
         end
         default: begin
@@ -461,6 +459,36 @@ module evm_estimator #(
           end
         end
       endcase
+    end
+  end
+
+  // REPLY WORD
+  // The take flag is the TAKE state held in copies of its own, each loading half
+  // of the word, so that the state register does not steer all 32 bits.
+  (* keep *) logic [TAKE_COPIES-1:0] clone_window_take_q;
+  logic window_clear;
+
+  assign window_clear = window_serve & window_null;
+
+  for (genvar c = 0; c < TAKE_COPIES; c++) begin : g_clone_window_take_q
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        clone_window_take_q[c] <= 1'b0;
+      end else begin
+        clone_window_take_q[c] <= window_state == WINDOW_READ;
+      end
+    end
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_reply_half
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        window_reply_data[16*h +: 16] <= '0;
+      end else if (clone_window_take_q[h % TAKE_COPIES]) begin
+        window_reply_data[16*h +: 16] <= window_data[16*h +: 16];
+      end else if (window_clear) begin
+        window_reply_data[16*h +: 16] <= '0;
+      end
     end
   end
 
