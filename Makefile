@@ -32,7 +32,7 @@ HASH_floorplan = $(FLOW_DIR)/floorplan.tcl $(OPENROAD_FILES)
 HASH_scan = $(FLOW_DIR)/scan.tcl $(OPENROAD_FILES)
 HASH_pdn = $(FLOW_DIR)/pdn.tcl $(OPENROAD_FILES)
 HASH_global_place = $(FLOW_DIR)/place.tcl $(OPENROAD_FILES)
-HASH_place = $(FLOW_DIR)/repair.tcl $(OPENROAD_FILES)
+HASH_place = $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
 HASH_cts = $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
 HASH_route = $(FLOW_DIR)/route.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
 HASH_eco = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
@@ -54,7 +54,7 @@ TOOL_synth = yosys -V
 
 $(BUILD)/hash/%: FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(call settings,COMMON)'; echo '$(call settings,$(SECTION_$*))'; \
+	@{ echo '$(call settings,COMMON) SYNTH_PARAMETERS=$(SYNTH_PARAMETERS)'; echo '$(call settings,$(SECTION_$*))'; \
 	  $(or $(TOOL_$*),openroad -version); sha256sum $(HASH_$*); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -133,7 +133,7 @@ check-floorplan: $(BUILD)/5_global_place.odb
 ci-flow: global-place check-floorplan
 
 ci:
-	signoff run signoff/geneva_evm.toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/geneva_evm.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) global-place
 	signoff run signoff/geneva_evm.toml --early $(BUILD)/5_global_place.odb --out build/signoff/early
 	$(MAKE) check-floorplan
@@ -144,6 +144,7 @@ signoff: views
 	status=0; \
 	signoff run signoff/geneva_evm.toml --out build/signoff/geneva_evm || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(MAKE) --no-print-directory check-clock-tree CLOCK_ODB=$(BUILD)/9_final.odb || status=1; \
 	exit $$status
 
 clean-flow:

@@ -18,13 +18,14 @@ check-scan-shift:
 	checks/scan_shift.sh $(SCAN_ODB) "$(SCAN_CHAINS)"
 
 # Clock arrivals after the tree, one corner a session.
+CLOCK_LOG = $(LOGS)/check_clock_tree_$(notdir $(basename $(CLOCK_ODB)))
 check-clock-tree:
 	@mkdir -p $(LOGS)
 	status=0; for corner in slow fast; do \
-	  ODB=$(CLOCK_ODB) CORNER=$$corner $(OPENROAD) checks/clock_tree.tcl > $(LOGS)/check_clock_tree_$$corner.log 2>&1; \
-	  grep -E "^(Clock|Tree|SRAM|CLOCK-TREE)" $(LOGS)/check_clock_tree_$$corner.log; \
-	  grep -q "^CLOCK-TREE" $(LOGS)/check_clock_tree_$$corner.log || echo "CLOCK-TREE FAIL: no result at $$corner"; \
-	  grep -q "^CLOCK-TREE PASS" $(LOGS)/check_clock_tree_$$corner.log || status=1; \
+	  ODB=$(CLOCK_ODB) CORNER=$$corner $(OPENROAD) checks/clock_tree.tcl > $(CLOCK_LOG)_$$corner.log 2>&1; \
+	  grep -E "^(Clock|Tree|SRAM|CLOCK-TREE)" $(CLOCK_LOG)_$$corner.log; \
+	  grep -q "^CLOCK-TREE" $(CLOCK_LOG)_$$corner.log || echo "CLOCK-TREE FAIL: no result at $$corner"; \
+	  grep -q "^CLOCK-TREE PASS" $(CLOCK_LOG)_$$corner.log || status=1; \
 	done; \
 	exit $$status
 

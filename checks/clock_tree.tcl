@@ -17,7 +17,7 @@ read_db $::env(ODB)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 source $::env(RC_FILE)
-set spef [file rootname $::env(ODB)].spef
+set spef [file rootname $::env(ODB)]_$corner.spef
 if {[file exists $spef]} {
   read_spef $spef
   puts "Parasitics from $spef"

@@ -598,6 +598,25 @@ frame runs. A request cut by an AXI reset stays low for at least seven
 ``axi_aclk`` cycles before the next one, so its reply has risen and fallen in
 between.
 
+Fanout and clones
+~~~~~~~~~~~~~~~~~
+
+No datapath register drives more than 24 loads, counted through buffers. A
+register that steers more is copied in RTL, each copy written from the same
+value on the same edge and serving a share of the loads. The copies of a group
+are named ``clone_<group>_q`` so that synthesis keeps them and a script can
+find them, and a copy of one bit has a process of its own, because Yosys folds
+identical bits of one register into one flop. The groups cover the FFT stage
+enables, selects, stage data and twiddles, the multiplier operands of the lane
+and tracker (bins, rotated bins, coefficients, cosine and sine, levels), the
+exponent and modulation, the pilot tags and labels, the divider's phase, digit
+and sign controls, the frame start and sample valid, and the frame-buffer and
+window-port enables.
+
+Each unit derives its copy counts from the top's parameter ``ONE_COPY``
+(default 0). The clone report's reference build sets it to 1, which leaves one
+copy in every group and changes no output.
+
 Sizes and margins
 -----------------
 
@@ -687,6 +706,10 @@ submodules flattened) gives these counts against the plan's estimates.
      - 57,379 (832,900 um2)
      - 31,000
 
+At RTL freeze the flat netlist has 63,042 cells (904,677 um2). The register
+copies that keep every register within 24 loads (Fanout and clones) account
+for most of the growth since the first synthesis.
+
 The estimate missed mainly on multipliers. The kit has no full-adder cell, so
 each 16 x 16 Booth product costs about 2,500 cells, and the lane has four of
 them, the tracker one and the FFT two twiddle multipliers of two products
@@ -699,12 +722,14 @@ banks (N up to 64), which gives the seven SRAMs of the plan.
 Outline
 ~~~~~~~
 
-The core holds the cells after scan replacement (944,100 um2) and the seven
-SRAMs (889,200 um2) at 56%, which is 3.274 mm2. At 1.5:1 on the site grid that
-is a core of 2,216.16 x 1,477.98 um, with a 10.08 um margin to the die edge.
-The bank rows take 1,589 um of the width, flush east, and the two-port stack
-with its 80 um and 100 um channels takes 591 um of the 1,095 um band between
-them.
+The outline is fixed at RTL freeze (commit 9f6fe64). The core holds the cells
+after scan replacement (1,034,611 um2) and the seven SRAMs (889,209 um2) at
+56%, which is 3.435 mm2. At 1.5:1 on the site grid (0.48 um sites, 3.78 um
+rows) that is a core of 2,272.32 x 1,512.00 um (4,734 sites by 400 rows,
+aspect 1.503). With a 10.08 um margin to the die edge the die is
+2,292.48 x 1,532.16 um, or 3.512 mm2. The bank rows take 1,589 um of the
+width, flush east, and the two-port stack with its 80 um and 100 um channels
+takes 591 um of the 1,129 um band between them.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -737,6 +762,13 @@ IR drop
 The chip's limit of 36 mV (3%) per rail covers the drop in the chip grid and in
 the block together. We give the block 2% (24 mV) of it and leave 1% to the
 chip grid above TopMetal1, so the block is signed off at 2%.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9f6fe64, and the outline above is fixed to it. From
+then on an RTL change needs a reason from a report, a review or a failing test,
+recorded with the change.
 
 Reference model
 ---------------

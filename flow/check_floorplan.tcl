@@ -3,7 +3,7 @@ read_db $::env(ODB)
 load_constraints
 
 # TARGETS
-set utilization_range {0.50 0.62}   ;# synthesized cells and macros over the core
+set utilization_range {0.55 0.57}   ;# synthesized cells and macros over the core, 56% at RTL freeze
 set aspect_range {1.4 1.6}
 set min_channel 80.0
 set min_shared_channel 100.0

@@ -15,9 +15,46 @@ proc load_constraints {} {
   # bypass are timed at the core clock and get hold repair with the rest.
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
+  # Their setup belongs to the shift mode at 40 ns, which sign-off times on its
+  # own, so the flow's repair leaves it alone.
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
   source $::env(RC_FILE)
-  set_dont_use [get_lib_cells $::env(DONT_USE)]
+  scale_wire_rc $::env(RC_FILE)
+  set_dont_use [get_lib_cells [concat $::env(DONT_USE) $::env(REPAIR_DONT_USE)]]
   set_routing_layers -signal Metal2-Metal5
+}
+
+# CORNER PARASITICS
+# Sign-off times the slow corner with 12% more wire capacitance than the nominal
+# extraction and the fast corner with 12% less. Estimates and extracted files
+# are scaled the same way, so that repair sees what sign-off will.
+proc scale_wire_rc {rc_file} {
+  set source [open $rc_file]
+  set lines [split [read $source] \n]
+  close $source
+  foreach {corner scale} [list slow $::env(SLOW_WIRE_CAP) fast $::env(FAST_WIRE_CAP)] {
+    foreach line $lines {
+      if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s.*-capacitance\s+(\S+)} $line -> command capacitance]} continue
+      regsub -- {-capacitance\s+\S+} $line "-capacitance [expr {$capacitance * $scale}] -corner $corner" line
+      eval $line
+    }
+  }
+}
+
+proc read_corner_parasitics {stem} {
+  foreach {corner scale} [list slow $::env(SLOW_WIRE_CAP) fast $::env(FAST_WIRE_CAP)] {
+    set source [open $stem.spef]
+    set target [open ${stem}_$corner.spef w]
+    while {[gets $source line] >= 0} {
+      if {[regexp {^\*C_UNIT (\S+) (\S+)} $line -> unit name]} {
+        set line "*C_UNIT [expr {$unit * $scale}] $name"
+      }
+      puts $target $line
+    }
+    close $source
+    close $target
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
 }
 
 # CHECKS

@@ -12,23 +12,28 @@ export SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_DIR)/lib/$(SINGLE_PORT)_fast_1p32V_m55C.lib $(SRAM_DIR)/lib/$(TWO_PORT)_fast_1p32V_m55C.lib
 export RC_FILE = $(PLATFORM_DIR)/setRC.tcl
+export SLOW_WIRE_CAP = 1.12
+export FAST_WIRE_CAP = 0.88
 export FUNC_SDC = constraints/func.sdc
-export THREADS = 4
+export THREADS = 8
 
 # The clock-gate cells are instantiated in RTL only, and the double-drive reset flop has no scan twin.
 export DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
+# Repair placed sg13g2_buf_1 on wires that routing made long (0.28 pF and 1.7 ns
+# of slew on the sums write data, 0.91 ns at an SRAM data pin), so it adds none.
+export REPAIR_DONT_USE = sg13g2_buf_1
 
 # SYNTHESIS
 export CLOCK_PERIOD_PS = 8696
 
 # FLOORPLAN
-# The core holds the cells after scan replacement (944,100 um2 at the first full
-# synthesis) and the seven SRAMs (889,200 um2) at 56%, which is 3.274 mm2. At 1.5:1
-# that is 2,216 x 1,478 um on the site grid. The bank rows take 1,589 um of the
-# width, and the two-port stack with its 80 and 100 um channels takes 591 um of
-# the 1,095 um band, leaving about 250 um above and below it.
-export CORE_WIDTH = 2216.16
-export CORE_HEIGHT = 1477.98
+# The core holds the cells after scan replacement (1,034,611 um2 at RTL freeze)
+# and the seven SRAMs (889,209 um2) at 56%, which is 3.435 mm2. At 1.5:1 that is
+# 2,272.32 x 1,512.00 um on the site grid (4,734 sites, 400 rows). The bank rows
+# take 1,589 um of the width, and the two-port stack with its 80 and 100 um
+# channels takes 591 um of the 1,129 um band between them.
+export CORE_WIDTH = 2272.32
+export CORE_HEIGHT = 1512.00
 export CORE_MARGIN = 10.08
 export BANK_GAP = 20.16
 export STACK_ORDER = u_coefficients. u_sums_lo. u_sums_hi.
@@ -60,6 +65,10 @@ export SCAN_BAND = 40
 
 
 # REPAIR
+# Routed wires came out longer than the estimates, which left SRAM output pins
+# over their 64 fF limit, so design rules are repaired with a margin.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SETUP_MARGIN = 0.0
 export MAX_UTILIZATION = 75
 export REPAIR_TNS = 100
@@ -69,6 +78,7 @@ export REPAIR_TNS = 100
 # Distances of 100 to 300 um gave the same skew, and 200 um 0.35 ns less insertion than 100.
 export CTS_BUFFERS = sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUFFER = sg13g2_buf_16
+export CTS_LEAF_BUFFER = sg13g2_buf_8
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUFFER_DISTANCE = 200
@@ -88,14 +98,16 @@ export ROUTE_SETUP_MARGIN = 0.0
 # Setup at global route reads worse than after extraction, but a run that misses
 # by more than this does not close in detailed routing.
 export ROUTE_MIN_SLACK = -0.3
-export ROUTE_THREADS = 8
+export ROUTE_THREADS = 12
 export ROUTE_ITERATIONS = 64
 export ANTENNA_MARGIN = 20
 export ANTENNA_ROUNDS = 3
 
 # ECO
-# Hold is mended once more with extracted parasitics, to a small margin.
-export ECO_HOLD_MARGIN = 0.03
+# Sign-off found hold misses of up to 0.05 ns in the shift mode, which the flow
+# does not time, so hold keeps a wider margin here than at the tree.
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.08
 
 # FINISH
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -111,6 +111,38 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -repair_clock_nets
 
+# REGISTERS ON TRUNK NETS
+# The tree builder leaves a few registers on nets that also feed its buffers. Their
+# wires are long, and one such clock pin reached 166 ps of slew at the typical
+# corner, over the 150 ps limit. Each such group gets a leaf buffer of its own.
+set trunk_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set tree_buffers 0
+  set sinks {}
+  set x 0
+  set y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clkbuf* [$inst getName]]} {
+      incr tree_buffers
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+      lassign [$inst getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+  }
+  if {$tree_buffers < 2 || ![llength $sinks]} continue
+  set count [llength $sinks]
+  insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -net [$net getName] -load_pins [get_pins $sinks] \
+    -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
+    -buffer_name trunk_leaf_$trunk_leaves -net_name trunk_leaf_net_$trunk_leaves
+  incr trunk_leaves
+}
+puts "Registers on trunk nets moved onto $trunk_leaves new leaves"
+
 # SRAM CLOCK PINS
 # A pin joins the leaf whose arrival lies nearest the mean of its registers, among
 # the leaves with room that clock those registers or lie nearest the pin. Only
@@ -272,7 +304,7 @@ load_constraints
 estimate_parasitics -placement
 report_clock_latency -scenes slow -digits 3
 report_stage cts_tree
-set repair_options [list -setup -setup_margin $::env(CTS_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)]
+set repair_options [list -setup -setup_margin $::env(CTS_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION) -skip_gate_cloning]
 repair_timing {*}$repair_options -repair_tns $::env(REPAIR_TNS)
 remove_rebuffer_chains $repair_options
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \

@@ -6,13 +6,13 @@ load_constraints
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
-# Global-route estimates left hold misses of up to 0.15 ns that only extraction
-# shows, at SRAM inputs and the scan input of the AXI chain, so they are mended
-# here on the routed database.
-read_spef [file rootname $::env(IN)].spef
+# Estimates at global route missed the long wires of some placement buffers
+# (a sg13g2_buf_1 driving 0.28 pF on the sums write data) and the hold of SRAM
+# inputs and scan inputs, so design rules, setup and hold are mended here once
+# more with the extracted parasitics of each corner.
+read_corner_parasitics [file rootname $::env(IN)]
 report_stage eco_before
 
-# HOLD
 set places {}
 set connections {}
 foreach inst [$block getInsts] {
@@ -22,6 +22,15 @@ foreach net [$block getNets] {
   dict set connections $net [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
 }
 global_route -start_incremental
+
+# DESIGN RULES
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+  -max_utilization $::env(MAX_UTILIZATION)
+
+# SETUP AND HOLD
+set repair_options [list -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION) -skip_gate_cloning]
+repair_timing {*}$repair_options -repair_tns $::env(REPAIR_TNS)
+remove_rebuffer_chains $repair_options
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement

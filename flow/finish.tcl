@@ -23,7 +23,7 @@ write_verilog $stem.v
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stem.spef
-read_spef $stem.spef
+read_corner_parasitics $stem
 report_stage final
 
 # GDS

@@ -21,8 +21,9 @@ estimate_parasitics -global_routing
 report_stage global_route_before_repair
 
 # REPAIR AT GLOBAL ROUTE
-repair_design -max_utilization $::env(MAX_UTILIZATION)
-set repair_options [list -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+  -max_utilization $::env(MAX_UTILIZATION)
+set repair_options [list -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION) -skip_gate_cloning]
 repair_timing {*}$repair_options -repair_tns $::env(REPAIR_TNS)
 remove_rebuffer_chains $repair_options
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \

@@ -21,7 +21,7 @@ close $source
 close $constraints
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS)/constraints_$corner.sdc
-read_spef [file rootname $::env(IN)].spef
+read_spef [file rootname $::env(IN)]_$corner.spef
 
 # TIMING MODEL
 # The model starts at the clock ports, so source latency is left to the chip level.

@@ -60,8 +60,10 @@ Open:
   difference held at 1 (draw at 0c138b6) is now caught by case `pilot_upset`
   in bench run `fade`, whose pilot 7 errors leave the 16-bit range in both
   signs.
-- The RTL is not frozen, and the outline will be derived again at freeze
-  from the final cell area.
+- The RTL is frozen at commit 9f6fe64 (specification, RTL freeze), and the
+  outline is fixed to it: core 2,272.32 x 1,512.00 um, die 2,292.48 x
+  1,532.16 um. Any later RTL change needs a reason from a report, a review or
+  a failing test, recorded with the change.
 
 The block is one flat level, so the timing that `signoff` reports is the flat
 timing of the block.
@@ -72,7 +74,7 @@ The test command is:
 
     make ci
 
-It runs `signoff run signoff/geneva_evm.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/geneva_evm.toml --only lock,design,bench,mutants,coverage`,
 the flow through global placement, the early sign-off run on the placed
 database and the floorplan check. `make place` builds through detailed
 placement, and `make check-reset-x` and `make check-scan-shift` run the own
