@@ -72,3 +72,12 @@ area without the SRAMs.
      - 0
      - not run
      - 1,088,860
+   * - route-3
+     - 6377609 (RTL 2fcfabd)
+     - GDS and a complete sign-off run, no ECO
+     - -0.356 (sign-off)
+     - -0.356 (sign-off)
+     - -0.191 (sign-off, fast)
+     - 0
+     - 0
+     - 1,092,654
