@@ -110,31 +110,8 @@ if {![dict size $groups]} {
   fail "no registers named clone_*_q in $::env(CLONE_ODB)"
 }
 
-# LOADS THROUGH BUFFERS
-# Counted as the register fanout check counts them: sinks reached through
-# buffers, inverters and delay cells, without scan and reset inputs.
-proc loads_of {net} {
-  set count 0
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    incr count [llength [$net getBTerms]]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      } elseif {[[$iterm getMTerm] getName] ni {SCD RESET_B}} {
-        incr count
-      }
-    }
-  }
-  return $count
-}
+# Loads are counted as the register fanout check counts them.
+source [file join [file dirname [info script]] loads.tcl]
 
 # FIGURES
 # Setup slack at the slow corner of every path that starts at the group.
@@ -143,7 +120,7 @@ dict for {group insts} $groups {
   set cells {}
   foreach inst $insts {
     set net [[$inst findITerm Q] getNet]
-    lappend loads [expr {$net eq "NULL" ? 0 : [loads_of $net]}]
+    lappend loads [expr {$net eq "NULL" ? 0 : [lindex [loads_of $net] 0]}]
     lappend cells [sta::find_instance [$inst getName]]
   }
   set ends [find_timing_paths -from $cells -path_delay max -scenes slow -group_path_count 1]

@@ -52,3 +52,36 @@ In mode shift, ``scan_en`` and ``test_mode`` are 1 and both clock ports carry
 the scan clock. There are eight chains, ``scan_in[i]`` to ``scan_out[i]``.
 Chain 7 is clocked by ``axi_aclk`` and chains 0 to 6 by ``clk``. In mode func
 both test inputs must be 0.
+
+Views
+-----
+
+``make views`` writes the hand-off set from the final database into
+``build/flow/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``geneva_evm.gds``
+     - layout with the kit's cell and SRAM layouts merged in
+   * - ``geneva_evm.lef``
+     - abstract, signal pins on Metal2 and Metal3, every occupied layer blocked
+   * - ``geneva_evm_slow.lib``, ``geneva_evm_fast.lib``
+     - timing models at the slow and fast corners
+   * - ``geneva_evm.v``
+     - final netlist with scan, tree and repair cells
+   * - ``geneva_evm.spef``
+     - parasitics of the nominal extraction
+   * - ``geneva_evm.sdc``
+     - the block's constraints as the models were written from
+
+Each timing model is written in an OpenROAD session that loads only its own
+corner, because a session with both corners gave the fast model the slow
+clock-to-output delays. The models start at the clock ports with no source
+latency, and leave out the ports' driving cells, whose delay the chip level
+adds with its own drivers. The slow model is timed with 12% more wire
+capacitance than the nominal SPEF and the fast model with 12% less, as the
+block was signed off, so a chip-level run that reads the SPEF should scale it
+the same way.
