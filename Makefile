@@ -19,7 +19,7 @@ define openroad_stage
 	  echo "FLOW FAILED: a constraint matches nothing"; rm -f $@; exit 1; fi
 endef
 
-.PHONY: all synth floorplan global-place place cts route eco gds views signoff ci-flow check-floorplan ci units clean-flow FORCE
+.PHONY: all synth floorplan global-place place cts route eco gds views picture signoff ci-flow check-floorplan ci units clean-flow FORCE
 all: gds
 
 # INPUTS BY STAGE
@@ -118,6 +118,10 @@ eco: $(BUILD)/8_eco.odb
 gds: $(BUILD)/9_final.odb
 views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
 	@ls $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).sdc
+
+# Routed layout picture for the run records.
+picture: $(BUILD)/9_final.odb
+	$(PYTHON_EXE) $(FLOW_DIR)/picture.py $(BUILD)/9_final.gds $(BUILD)/routed.png
 
 # Cell counts by unit, from a run that keeps the hierarchy.
 units:
