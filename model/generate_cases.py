@@ -61,6 +61,10 @@ CASES = (
          taps=MILD, phase=(0.4, 0.02), slope=(0.0, 0.0),
          pilot_upset=dict(symbols=(2, 4), pilots={-21: (1.0, -54.0), -7: (1.0, -54.0),
                                                   7: (3.0, 162.0), 21: (1.0, -54.0)})),
+    # Input 6 dB below the other cases, so the exponent is 7. The others have 4, 8 or 9, which
+    # leave bit 1 of the equalizer's exponent shift at 0.
+    dict(name="low_level", symbols=8, modulation=3, skip_signal=1, seed=116, snr_db=30.0,
+         taps=MILD, phase=(0.8, 0.02), slope=(0.0, 0.001), backoff=10.0),
     dict(name="noskip", symbols=8, modulation=1, skip_signal=0, seed=111, snr_db=25.0,
          taps=MILD, phase=(0.1, 0.02), slope=(0.0, 0.0)),
     dict(name="restart_b", symbols=6, modulation=2, skip_signal=1, seed=112, snr_db=28.0,

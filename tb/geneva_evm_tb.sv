@@ -1256,7 +1256,7 @@ module geneva_evm_tb;
     case (test_name)
       "full_scale": watchdog_cycles = 50000;
       "modulations": watchdog_cycles = 36000;
-      "fade": watchdog_cycles = 36000;
+      "fade": watchdog_cycles = 42000;
       default: watchdog_cycles = 30000;
     endcase
     start_up();
@@ -1270,6 +1270,7 @@ module geneva_evm_tb;
         test_single("fade");
         test_single("gain_step");
         test_single("pilot_upset");
+        test_single("low_level");
       end
       "full_scale": test_full_scale();
       "noskip": test_single("noskip");

@@ -54,12 +54,18 @@ Open:
   by unit). The locked planned size of 62,000 cells matches the design; the
   requirements' estimate of 31,000 does not.
 - Mutants that survive: the lane's clock-gate enable held at 1 (every draw),
-  which changes power but no output, and the reset of the register file's
+  which changes power but no output, the reset of the register file's
   write-strobe register removed (draw at d73360a), a register always loaded
-  before use. Neither can be seen at the ports. Bit 16 of the lane's I error
-  difference held at 1 (draw at 0c138b6) is now caught by case `pilot_upset`
-  in bench run `fade`, whose pilot 7 errors leave the 16-bit range in both
-  signs.
+  before use, and the divider's restart condition held at 0 for its quotient
+  bin alone (draw at 9f6fe64). That bin reaches only the coefficient write
+  address, and only in slots whose write is not valid, so it moves the write
+  port's address pins while the port is disabled. None of the three can be
+  seen at the ports. Bit 16 of the lane's I error difference held at 1 (draw
+  at 0c138b6) is now caught by case `pilot_upset` in bench run `fade`, whose
+  pilot 7 errors leave the 16-bit range in both signs. Bit 31 of the
+  equalized Q sum held at 1 in the rounding shifter (draw at 9f6fe64) is
+  caught by case `low_level` in the same run, whose exponent of 7 is the only
+  one that sets bit 1 of the shift.
 - The RTL is frozen at commit 9f6fe64 (specification, RTL freeze), and the
   outline is fixed to it: core 2,272.32 x 1,512.00 um, die 2,292.48 x
   1,532.16 um. Any later RTL change needs a reason from a report, a review or
