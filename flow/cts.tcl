@@ -119,25 +119,30 @@ set trunk_leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set tree_buffers 0
-  set sinks {}
-  set x 0
-  set y 0
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[string match clkbuf* [$inst getName]]} {
+    if {[$iterm isInputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
       incr tree_buffers
-    } elseif {[[$inst getMaster] isSequential]} {
-      lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
-      lassign [$inst getLocation] inst_x inst_y
-      incr x $inst_x
-      incr y $inst_y
     }
   }
-  if {$tree_buffers < 2 || ![llength $sinks]} continue
+  if {$tree_buffers < 2} continue
+
+  # Register clock pins are taken from the timing graph, because odb names carry
+  # escapes that get_pins reads differently.
+  set sinks {}
+  set x 0.0
+  set y 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $pin direction] ne "input" || ![regexp {^sg13g2_s?df} [get_property $cell ref_name]]} continue
+    lappend sinks $pin
+    lassign [[sta::sta_to_db_inst $cell] getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x}]
+    set y [expr {$y + $inst_y}]
+  }
+  if {![llength $sinks]} continue
   set count [llength $sinks]
-  insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -net [$net getName] -load_pins [get_pins $sinks] \
-    -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
+  insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -net [$net getName] -load_pins $sinks \
+    -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
     -buffer_name trunk_leaf_$trunk_leaves -net_name trunk_leaf_net_$trunk_leaves
   incr trunk_leaves
 }
