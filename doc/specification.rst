@@ -470,7 +470,10 @@ of either domain is dropped.
 
 Modes are ``func`` and ``shift``. In ``shift`` both clock ports carry the
 25 MHz scan clock in phase, and ``scan_en`` and ``test_mode`` are 1. Full scan
-uses eight chains, seven on ``clk`` and one on ``axi_aclk``.
+uses eight chains, seven on ``clk`` and one on ``axi_aclk``, stitched by
+placement. Every flop is on a chain, the reset synchronizers included, so none
+is exempt. A synchronizer's second stage follows its first in the chain, so no
+chain ends on a first stage.
 
 Units that are idle for a whole phase sit behind an ``evm_clock_gate``, whose
 test enable follows ``scan_en``. The FFT is gated off in the passes, the lane
