@@ -9,7 +9,7 @@ if {![info exists ::env(CLONE_ODB)]} {
   set databases [list \
     reference $::env(REFERENCE_ODB) "" \
     placed $::env(PLACED_ODB) "" \
-    routed $::env(FINAL_ODB) [file rootname $::env(FINAL_ODB)].spef]
+    routed $::env(FINAL_ODB) [file rootname $::env(FINAL_ODB)]_slow.spef]
   foreach {label odb spef} $databases {
     foreach file [concat $odb $spef] {
       if {![file exists $file]} {
@@ -80,7 +80,7 @@ if {$::env(CLONE_SPEF) ne ""} {
 }
 load_constraints
 if {$::env(CLONE_SPEF) ne ""} {
-  read_spef $::env(CLONE_SPEF)
+  read_spef -corner slow $::env(CLONE_SPEF)
 } else {
   estimate_parasitics -placement
 }

@@ -138,7 +138,7 @@ says = "FANOUT FAIL"
 [[fault]]
 name = "clone_group_missing_from_reference"
 build = "openroad -no_init -no_splash -exit tests/faults/clone_group_missing_from_reference.tcl"
-needs = ["build/one_copy/6_place.odb", "build/flow/6_place.odb", "build/flow/9_final.odb", "build/flow/9_final.spef"]
+needs = ["build/one_copy/6_place.odb", "build/flow/6_place.odb", "build/flow/9_final.odb", "build/flow/9_final_slow.spef"]
 command = "make clone-report CLONE_REFERENCE=build/one_copy/6_place.odb"
 says = "CLONE-REPORT FAIL: no counterpart for coefficient in the reference database"
 
