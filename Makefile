@@ -144,9 +144,10 @@ ci:
 
 # SIGN-OFF
 # Every check runs even when an earlier one fails, and the target fails if any did.
+# The run writes its figures to runs/signoff.csv, which is committed with its results.
 signoff: views
 	status=0; \
-	signoff run signoff/geneva_evm.toml --out build/signoff/geneva_evm || status=1; \
+	signoff run signoff/geneva_evm.toml --record --out build/signoff/geneva_evm || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory check-clock-tree CLOCK_ODB=$(BUILD)/9_final.odb || status=1; \
 	exit $$status

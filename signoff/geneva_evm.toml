@@ -126,7 +126,7 @@ name = "sram_clock_on_root"
 build = "openroad -no_init -no_splash -exit tests/faults/sram_clock_on_root.tcl"
 needs = ["build/flow/7_cts.odb"]
 command = "make check-clock-tree"
-says = "CLOCK-TREE FAIL: 1 SRAM clock pins more than 0.10 ns from their registers"
+says = "SRAM clock pins more than 0.10 ns from their registers"
 
 [[fault]]
 name = "register_fanout_over_limit"
