@@ -2,7 +2,7 @@
 # A register's loads are the sinks reached through buffers, inverters and hold
 # delay cells. The scan input of the next flop in its chain is a test load and is
 # not counted. A register that reaches an asynchronous reset pin feeds the reset
-# tree and is no datapath register.
+# tree and is no datapath register. Antenna diodes add capacitance but no load.
 proc is_repeater {master} {
   return [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]
 }
@@ -24,6 +24,8 @@ proc loads_of {net} {
             lappend nets [$output getNet]
           }
         }
+      } elseif {[string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+        continue
       } elseif {$pin eq "RESET_B"} {
         incr resets
       } elseif {$pin ne "SCD"} {
