@@ -133,7 +133,7 @@ name = "register_fanout_over_limit"
 build = "openroad -no_init -no_splash -exit tests/faults/register_fanout_over_limit.tcl"
 needs = ["build/flow/9_final.odb"]
 command = "make check-fanout"
-says = "FANOUT FAIL"
+says = "registers drive more than 24 loads"
 
 [[fault]]
 name = "clone_group_missing_from_reference"
