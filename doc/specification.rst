@@ -709,9 +709,9 @@ submodules flattened) gives these counts against the plan's estimates.
      - 57,379 (832,900 um2)
      - 31,000
 
-At RTL freeze the flat netlist has 63,042 cells (904,677 um2). The register
-copies that keep every register within 24 loads (Fanout and clones) account
-for most of the growth since the first synthesis.
+At RTL freeze the flat netlist has 63,035 standard cells (904,677 um2) and the
+seven SRAMs. The register copies that keep every register within 24 loads
+(Fanout and clones) account for most of the growth since the first synthesis.
 
 The estimate missed mainly on multipliers. The kit has no full-adder cell, so
 each 16 x 16 Booth product costs about 2,500 cells, and the lane has four of

@@ -81,3 +81,12 @@ area without the SRAMs.
      - 0
      - 0
      - 1,092,654
+   * - release-1
+     - c9a539d (RTL 9f6fe64)
+     - GDS and a complete sign-off run, from a clean checkout
+     - +0.310 (flow; sign-off met)
+     - 0.00
+     - +0.075 (flow, fast; sign-off met)
+     - 0
+     - 0
+     - 1,194,335

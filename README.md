@@ -7,69 +7,75 @@ it in a four-bank frame buffer, equalizes it twice with a training and then a
 frame-averaged channel estimate, tracks common phase and timing slope from the
 pilots, and hands one equalized symbol and error vector per used bin to the
 statistics block. It is hardened flat as `geneva_evm` on IHP SG13G2 at
-115 MHz, with seven kit SRAMs, and is not signed off yet.
+115 MHz, with seven kit SRAMs, and is not signed off yet: the complete
+sign-off run on the release database passes every check, and one own check
+still misses (see Status).
 
-![Placed layout, run place-2](runs/placed_fda00df.png)
+![Routed layout, run release-1](runs/routed_c9a539d.png)
 
-The picture is the placed design of run place-2 (commit fda00df): the four
-frame-buffer banks along the north and south edges, the coefficient and sums
-SRAMs stacked at the east end of the central band, the logic west of them.
+The picture is the routed design of run release-1 (flow of c9a539d, Metal2 to
+TopMetal1): the four frame-buffer banks along the north and south edges, the
+coefficient and sums SRAMs stacked at the east end of the central band, the
+logic west of and between them, and the power grid over all of it.
 
 ## Targets
 
-| target | limit | measured | run, commit |
+Figures are from run release-1 (runs/release-1.rst): `make signoff` in a
+clean checkout, with the RTL frozen at 9f6fe64 and the flow files of commit
+c9a539d and every later commit, unless the row says otherwise.
+
+| target | limit | measured | run |
 |---|---|---|---|
-| core clock | 8.696 ns at the slow corner with 5% OCV | +0.160 ns after placement, ideal clocks (stage target -0.43 ns); not routed yet | place-3, 0c138b6 |
-| frame time, N = 64 | at most 14,800 cycles | 14,528 cycles | bench `workload`, 0c138b6 |
-| result latency | one fixed value, at most 12 cycles | 10 cycles in every result of every run | bench, 0c138b6 |
-| function | bit-exact with the reference model | 12 of 12 bench runs pass | bench, 0c138b6 |
-| mutants | 85% of 30, 70% of 20 in control | pass, 2 survivors (listed below) | signoff mutants, 0c138b6 |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.9% of branches | signoff coverage, 8c0d453 |
-| starting utilization | 56% | 56.2% | place-2, fda00df |
-| outline | near 1.5:1 | core 2,216.16 x 1,477.98 um (1.499) | place-2, fda00df |
-| cells | 31,000 (estimate) | 59,783 synthesized | place-3, 0c138b6 |
-| setup and hold, slow and fast corners | no negative slack | not measured: no routed database | |
-| static IR drop | 3% per rail, 2% of it for the block | not measured | |
-| datapath fanout after routing | at most 24 loads | not measured | |
-| clone report | fanout and slack before and after | not made | |
-| DRC, LVS, antennas | clean | not run | |
+| core clock, setup | 8.696 ns at the slow corner with 5% OCV | +0.310 ns worst slack over every mode and corner (sign-off), equal to the flow's final report | release-1 |
+| hold | no negative slack at any corner | +0.075 ns worst slack over every mode and corner (sign-off) | release-1 |
+| frame time, N = 64 | at most 14,800 cycles | 14,528 cycles | bench `workload` |
+| result latency | one fixed value, at most 12 cycles | 10 cycles in every result of every run | bench |
+| function | bit-exact with the reference model | 12 of 12 bench runs pass, on RTL and on both netlists | sign-off bench, gatesim |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% and 95%, 3 survivors (listed below) | sign-off mutants, release-1 |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.8% of branches | sign-off coverage, release-1 |
+| starting utilization | 56% | 56.0% | floorplan check |
+| outline | near 1.5:1, fixed at RTL freeze | core 2,272.32 x 1,512.00 um (1.503), die 2,292.48 x 1,532.16 um | floorplan check |
+| cells | 31,000 (estimate), 62,000 (locked plan) | 63,035 standard cells synthesized, 74,185 placed with scan, tree, repair and diodes | release-1 |
+| static IR drop | 3% per rail, 2% of it for the block | 0.67% (8.0 mV) at 73.5 mW on the workload frame | release-1 |
+| datapath fanout after routing | at most 24 loads | 24 at most, all 8,137 registers | `make check-fanout`, release-1 |
+| clone report | fanout and slack before and after | 54 groups, every copy within 24 loads (runs/clone-1.rst) | `make clone-report`, release-1 |
+| DRC, LVS, antennas | clean | no DRC violation (SRAM insides are the kit's), LVS clean, no antenna violation | release-1 |
+| SRAM clock pins against their registers | within 0.10 ns (own check) | bank 3 0.220 ns late at slow on the routed tree; all within 0.047 ns at the tree | `make check-clock-tree`, release-1 |
 
 ## Status
 
-Closed: the specification, interface and review table; the bit-exact reference
-model and its cases; the whole RTL at full size; the self-checking testbench
-with all twelve runs passing; mutants; constraints for both modes; the flow
-through detailed placement on the designed floorplan, within the placement
-timing target; CI.
+Closed: the specification, interface, integration notes and review table; the
+bit-exact reference model and its cases; the whole RTL at full size, frozen at
+9f6fe64 with the outline fixed to it; the self-checking testbench with all
+twelve runs passing; mutants and coverage; constraints for both modes; the
+flow from a clean checkout to GDS and the hand-off views (`make signoff`); a
+complete sign-off run on that GDS; the own checks; CI.
 
 Open:
 
-- Routing, GDS, the hand-off views and a complete sign-off run. The clock-tree
-  stage (`make cts`) exists and was first run on the RTL before place-3;
-  routing is being brought up. `signoff/pending` lists every sign-off check
-  that cannot run yet.
-- The CORDIC's two iterations a stage leave +1.1 ns at placement, under the
-  1.5 ns margin aimed for ahead of routing.
-- The design is about 1.85 times the planned cell count (specification, Cells
-  by unit). The locked planned size of 62,000 cells matches the design; the
-  requirements' estimate of 31,000 does not.
+- The own clock-tree check misses on the final database: the clock pin of
+  frame-buffer bank 3 arrives 0.220 ns after its capture registers at the slow
+  corner (limit 0.10 ns). Sign-off's clock, setup and hold checks pass with it.
+  `signoff/pending` lists it with its cause and fix.
+- After routing the `axi_aclk` tree arrives 0.43 ns later than the `clk` tree
+  at the slow corner, although the two were balanced within 0.1 ns at the tree
+  stage with placement estimates. Timing between the clocks passes, but the
+  skew uses up margin that the chip level's 100 ps port skew also needs.
+- The design is about twice the requirements' estimate of 31,000 cells
+  (specification, Cells by unit). The locked planned size of 62,000 cells
+  matches the design; the estimate does not.
 - Mutants that survive: the lane's clock-gate enable held at 1 (every draw),
   which changes power but no output, the reset of the register file's
-  write-strobe register removed (draw at d73360a), a register always loaded
-  before use, and the divider's restart condition held at 0 for its quotient
-  bin alone (draw at 9f6fe64). That bin reaches only the coefficient write
-  address, and only in slots whose write is not valid, so it moves the write
-  port's address pins while the port is disabled. None of the three can be
-  seen at the ports. Bit 16 of the lane's I error difference held at 1 (draw
-  at 0c138b6) is now caught by case `pilot_upset` in bench run `fade`, whose
-  pilot 7 errors leave the 16-bit range in both signs. Bit 31 of the
-  equalized Q sum held at 1 in the rounding shifter (draw at 9f6fe64) is
-  caught by case `low_level` in the same run, whose exponent of 7 is the only
-  one that sets bit 1 of the shift.
-- The RTL is frozen at commit 9f6fe64 (specification, RTL freeze), and the
-  outline is fixed to it: core 2,272.32 x 1,512.00 um, die 2,292.48 x
-  1,532.16 um. Any later RTL change needs a reason from a report, a review or
-  a failing test, recorded with the change.
+  write-strobe register removed, a register always loaded before use, and the
+  divider's restart condition held at 0 for its quotient bin alone. That bin
+  reaches only the coefficient write address, and only in slots whose write is
+  not valid, so it moves the write port's address pins while the port is
+  disabled. None of the three can be seen at the ports. Bit 16 of the lane's
+  I error difference held at 1 is caught by case `pilot_upset` in bench run
+  `fade`, and bit 31 of the equalized Q sum held at 1 in the rounding shifter
+  by case `low_level` in the same run.
+- Any RTL change after the freeze needs a reason from a report, a review or a
+  failing test, recorded with the change.
 
 The block is one flat level, so the timing that `signoff` reports is the flat
 timing of the block.
@@ -82,9 +88,29 @@ The test command is:
 
 It runs `signoff run signoff/geneva_evm.toml --only lock,design,bench,mutants,coverage`,
 the flow through global placement, the early sign-off run on the placed
-database and the floorplan check. `make place` builds through detailed
-placement, and `make check-reset-x` and `make check-scan-shift` run the own
-checks. `model/generate_cases.py` writes the bench cases in `tests/cases/`.
+database and the floorplan check, in about 15 to 20 minutes.
+
+`make signoff` rebuilds everything from a clean checkout: synthesis, floorplan,
+scan, power grid, placement, clock tree, routing, the ECO on the routed
+database, fill and GDS (`make gds`), the hand-off views (`make views`), then
+the complete `signoff run` (which records its figures in `runs/signoff.csv`)
+and the own checks. It took about three hours and ten minutes in release-1, of
+which 80 minutes were the sign-off run and the own checks. Each
+stage restarts only when the content of its inputs or settings changed. The
+own checks are:
+
+| target | what it checks |
+|---|---|
+| `check-floorplan` | utilization, outline, aspect, macro channels and scan chains at placement |
+| `check-reset-x` | four-state simulation (Icarus) of the synthesized netlist: no control output unknown after reset |
+| `check-scan-shift` | a pattern shifted through all eight chains of the final netlist |
+| `check-clock-tree` | tree arrivals, skew and balance, and each SRAM clock pin against its registers |
+| `check-fanout` | loads of every register on the routed database, at most 24 |
+| `clone-report` | each clone group's copies, loads and slack against a build with one copy per group |
+
+Each is seen to fail on a deliberate fault (`tests/faults/`, run by sign-off's
+faults check). `model/generate_cases.py` writes the bench cases in
+`tests/cases/`, and `make picture` draws the routed layout.
 
 Tools the project needs: `signoff` (the project's sign-off command), Yosys
 with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3
@@ -101,7 +127,7 @@ missing.
 | `tests/cases/` | generated bench cases; `tests/faults/` deliberate faults for the own checks |
 | `constraints/` | SDC for modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
-| `checks/` | own checks (four-state reset, scan shift) |
+| `checks/` | own checks (reset, scan shift, clock tree, fanout, clone report) |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records and layout pictures |
