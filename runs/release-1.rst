@@ -105,8 +105,9 @@ Own checks on the same database::
     CLOCK-TREE FAIL: 1 SRAM clock pins more than 0.10 ns from their registers at slow (9_final.odb)
 
 The fanout check first read 26 loads on the divider's exponent copy, 6 of them
-antenna diodes, and now leaves diodes out. Bank 3's clock pin was within
-0.05 ns of its registers at the tree with placement estimates, and its routed
-leaf wire added the rest. It stays open in ``signoff/pending``. After routing
+antenna diodes, and now leaves diodes out. Bank 3's clock pin was already
+0.085 ns late at the tree with placement estimates, where the tree stage had
+not reached its own 0.05 ns aim for it, and its routed leaf wire added the
+rest. It stays open in ``signoff/pending``. After routing
 the ``axi_aclk`` tree also arrives 0.434 ns after the ``clk`` tree at slow
 (0.092 ns at the tree stage); timing between the two clocks passes.

@@ -40,7 +40,7 @@ c9a539d and every later commit, unless the row says otherwise.
 | datapath fanout after routing | at most 24 loads | 24 at most, all 8,137 registers | `make check-fanout`, release-1 |
 | clone report | fanout and slack before and after | 54 groups, every copy within 24 loads (runs/clone-1.rst) | `make clone-report`, release-1 |
 | DRC, LVS, antennas | clean | no DRC violation (SRAM insides are the kit's), LVS clean, no antenna violation | release-1 |
-| SRAM clock pins against their registers | within 0.10 ns (own check) | bank 3 0.220 ns late at slow on the routed tree; all within 0.047 ns at the tree | `make check-clock-tree`, release-1 |
+| SRAM clock pins against their registers | within 0.10 ns (own check) | bank 3 0.220 ns late at slow after routing; all within 0.085 ns at the tree | `make check-clock-tree`, release-1 |
 
 ## Status
 
