@@ -62,3 +62,10 @@ max = 14800
 [[goal]]
 figure = "bench_max_result_latency"
 max = 12
+
+# OUTLINE
+# Fixed at RTL freeze from 56% starting utilization: core 2,272.32 x 1,512.00 um
+# (1.503:1) inside 10.08 um side and 11.34 um top and bottom margins.
+[[goal]]
+figure = "die_area_um2"
+max = 3520000
