@@ -729,8 +729,10 @@ The outline is fixed at RTL freeze (commit 9f6fe64). The core holds the cells
 after scan replacement (1,034,611 um2) and the seven SRAMs (889,209 um2) at
 56%, which is 3.435 mm2. At 1.5:1 on the site grid (0.48 um sites, 3.78 um
 rows) that is a core of 2,272.32 x 1,512.00 um (4,734 sites by 400 rows,
-aspect 1.503). With a 10.08 um margin to the die edge the die is
-2,292.48 x 1,532.16 um, or 3.512 mm2. The bank rows take 1,589 um of the
+aspect 1.503). The margin to the die edge is 10.08 um on the west and east
+sides. The floorplan keeps the rows on the 3.78 um grid in die coordinates, so
+the south and north margins round 10.08 um up to three rows (11.34 um). The die
+is therefore 2,292.48 x 1,534.68 um, or 3,518,223 um2. The bank rows take 1,589 um of the
 width, flush east, and the two-port stack with its 80 um and 100 um channels
 takes 591 um of the 1,129 um band between them.
 

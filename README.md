@@ -34,8 +34,8 @@ c9a539d and every later commit, unless the row says otherwise.
 | mutants | 85% of 30, 70% of 20 in control | 93.3% and 95%, 3 survivors (listed below) | sign-off mutants, release-1 |
 | coverage | 90% of lines and branches | 99.2% of lines, 98.8% of branches | sign-off coverage, release-1 |
 | starting utilization | 56% | 56.0% | floorplan check |
-| outline | near 1.5:1, fixed at RTL freeze | core 2,272.32 x 1,512.00 um (1.503), die 2,292.48 x 1,532.16 um | floorplan check |
-| cells | 31,000 (estimate), 62,000 (locked plan) | 63,035 standard cells synthesized, 74,185 placed with scan, tree, repair and diodes | release-1 |
+| outline | near 1.5:1, fixed at RTL freeze, die at most 3,520,000 um2 | core 2,272.32 x 1,512.00 um (1.503), die 2,292.48 x 1,534.68 um (3,518,223 um2, sign-off) | floorplan check, release-1 |
+| cells | at most 1.5 times the locked planned size of 62,000, which replaces the requirements' estimate of 31,000 (specification, Cells by unit) | 63,035 standard cells synthesized, 74,185 placed with scan, tree, repair and diodes | sign-off size check, release-1 |
 | static IR drop | 3% per rail, 2% of it for the block | 0.67% (8.0 mV) at 73.5 mW on the workload frame | release-1 |
 | datapath fanout after routing | at most 24 loads | 24 at most, all 8,137 registers | `make check-fanout`, release-1 |
 | clone report | fanout and slack before and after | 54 groups, every copy within 24 loads (runs/clone-1.rst) | `make clone-report`, release-1 |
