@@ -1,9 +1,61 @@
 Geneva-EVM integration notes
 ============================
 
-These notes are for the chip level that places ``geneva_evm``. The block is a
-flat hard macro with seven SRAMs inside. Its ports and registers are in the
+``geneva_evm`` is a flat hard macro of 2,292.48 x 1,534.68 um with seven SRAMs
+inside. It takes samples from the acquisition block on its west edge, hands
+results to the statistics block on its east edge, and has the register port,
+clocks, resets and scan on its south edge. Its ports and registers are in the
 interface document, and its function and timing plan in the specification.
+
+Figures marked release-1 come from the final database of run release-1 (RTL
+9f6fe64, flow of c9a539d).
+
+Pins
+----
+
+Signal pins sit on the die edge, 0.72 um deep. Coordinates are pin centres
+from the die's lower-left corner. The floorplan script fixes each group's edge
+and region, and the pin placer chooses positions inside the region, so the
+positions below can move within it in a later run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - edge, layer, pitch
+     - release-1 position (um)
+     - region
+   * - ``s_axis_*``
+     - 27
+     - west, Metal3, 0.84 um
+     - y 756.42 to 778.26
+     - y 242.68 to 1,292.00
+   * - ``res_*``
+     - 79
+     - east, Metal3, 0.84 um
+     - y 1,083.18 to 1,148.70
+     - y 1,083.02 to 1,312.00
+   * - ``scan_in``, ``scan_out``
+     - 16
+     - south, Metal2, 0.96 um
+     - x 30.24 to 74.40
+     - x 30.08 to 672.64
+   * - ``s_axil_*``, 31 bits
+     - 31
+     - south, Metal2, 0.96 um
+     - x 33.12 to 66.72, among the scan pins
+     - x 30.08 to 672.64
+   * - ``s_axil_*``, other 75 bits, clocks, resets, ``irq``, ``scan_en``, ``test_mode``
+     - 82
+     - south, Metal2, 0.96 um
+     - x 594.72 to 672.48
+     - x 30.08 to 672.64
+
+The pin placer split the AXI4-Lite port on the south edge. In release-1 the
+low group holds ``wdata[7]``, ``wdata[31:10]``, ``wstrb[3:2]``,
+``awaddr[1:0]``, ``araddr[1:0]``, ``bresp[0]`` and ``rresp[0]``, about 530 um
+west of the rest of the port.
 
 Clocks
 ------
@@ -14,74 +66,135 @@ Clocks
    * - port
      - mode func
      - mode shift
+     - mean register arrival, release-1, slow / fast
    * - ``clk``
      - 115 MHz (8.696 ns)
      - 25 MHz scan clock
+     - 1.940 / 0.841 ns
    * - ``axi_aclk``
      - 57.5 MHz, divided from ``clk`` by the clock controller, rising with
        every other rising edge of ``clk``
      - the same 25 MHz scan clock, in phase with ``clk``
+     - 2.374 / 1.067 ns
 
 The two clocks are timed together inside the block as related clocks, and the
-block has no synchronizer between them. The block's Liberty model cannot show
-the register-to-register paths between the two domains, so the chip level must
+block has no synchronizer between them. The Liberty models cannot show the
+register-to-register paths between the two domains, so the chip level must
 hold the skew between the ``clk`` and ``axi_aclk`` ports within 100 ps, in
 both directions and at every corner. The block's constraints add this 100 ps
 to the setup and hold uncertainty of every path between the two clocks. A
 larger skew needs the block to be timed again with the larger figure.
 
+The 100 ps assumes that the two trees inside the block also arrive together.
+In release-1, ``make check-clock-tree`` on the final database measured the
+``axi_aclk`` registers 0.434 ns after the ``clk`` registers at slow and
+0.226 ns after them at fast (0.092 ns at slow after the tree stage). Timing
+between the clocks passes with this skew, but it is an open item, to be
+brought within 0.10 ns at both corners.
+
 Resets
 ------
 
-``rst_n`` and ``axi_aresetn`` are active low and are synchronized inside the
-block on both edges, so each must last at least four cycles of its own clock
-while that clock runs. Either may be asserted alone. The specification says
-what each does alone.
+``rst_n`` and ``axi_aresetn`` are active low and go through a two-flop
+synchronizer in their own domain, for assertion and release alike. Each must
+be held for at least four cycles of its own clock while that clock runs.
+Either may be asserted alone, and the specification says what each does
+alone. ``rst_n`` is timed with 4.348 ns of input delay against ``clk`` and
+``axi_aresetn`` with 8.696 ns against ``axi_aclk``.
 
 Power
 -----
 
-The supply pins are the vertical TopMetal1 straps of VDD and VSS. TopMetal2 is
-free for the chip level. The block's share of the static IR-drop limit is
-given in the specification's Sizes and margins.
+VDD and VSS are 30 vertical TopMetal1 straps each, 4 um wide at a 75.6 um
+pitch, with each VSS strap 8 um west of its VDD strap. They run over the
+height of the core (y = 11.12 to 1,523.56 um), between x = 28.08 and
+2,232.48 um. The chip grid connects to them from TopMetal2, which the block
+leaves free. The abstract blocks Metal1 to TopMetal1 from the south edge to
+y = 1,523.97 um, so only the north margin is open below TopMetal2.
+
+Of the chip's 3% (36 mV) static IR-drop limit per rail, the block keeps 2%
+(24 mV) and the chip grid above TopMetal1 gets 1%. In release-1 sign-off
+measured 0.67% (8.0 mV) inside the block at 73.5 mW on the workload frame.
 
 Test
 ----
 
 In mode shift, ``scan_en`` and ``test_mode`` are 1 and both clock ports carry
-the scan clock. There are eight chains, ``scan_in[i]`` to ``scan_out[i]``.
-Chain 7 is clocked by ``axi_aclk`` and chains 0 to 6 by ``clk``. In mode func
-both test inputs must be 0.
+the scan clock. ``test_mode`` also bypasses the reset synchronizers. In mode
+func both test inputs must be 0. Every flop is on one of eight chains,
+``scan_in[i]`` to ``scan_out[i]``, and no chain inverts. The lengths below were
+traced on the final netlist of release-1 (8,137 scan flops) with
+``checks/scan_chains.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+   * - 0, 1, 3, 4, 5
+     - ``clk``
+     - 1,147 each
+   * - 2, 6
+     - ``clk``
+     - 1,148 each
+   * - 7
+     - ``axi_aclk``
+     - 106
+
+A load or unload takes 1,148 shift cycles (45.9 us at 25 MHz), set by the
+longest chain, and the tester pads the pattern of chain 7 to that length.
+
+The BIST inputs of all seven SRAMs are tied inactive inside the block, in the
+SRAM wrappers, and each is driven by its own tie-low cell in the final
+netlist. The memories have no test access from outside the block, and scan
+does not test them.
 
 Views
 -----
 
 ``make views`` writes the hand-off set from the final database into
-``build/flow/views``.
+``build/flow/views``. The slow corner is 1.08 V and 125 C, and the fast corner
+1.32 V and -40 C (the SRAM models -55 C).
 
 .. list-table::
    :header-rows: 1
 
-   * - file
-     - content
-   * - ``geneva_evm.gds``
-     - layout with the kit's cell and SRAM layouts merged in
-   * - ``geneva_evm.lef``
-     - abstract, signal pins on Metal2 and Metal3, every occupied layer blocked
-   * - ``geneva_evm_slow.lib``, ``geneva_evm_fast.lib``
-     - timing models at the slow and fast corners
-   * - ``geneva_evm.v``
-     - final netlist with scan, tree and repair cells
-   * - ``geneva_evm.spef``
-     - parasitics of the nominal extraction
-   * - ``geneva_evm.sdc``
-     - the block's constraints as the models were written from
+   * - view
+     - file
+     - corner
+     - how it is made
+   * - layout
+     - ``geneva_evm.gds``
+     - none
+     - streamed by KLayout from the final DEF, with the kit's cell and SRAM
+       layouts merged in
+   * - abstract
+     - ``geneva_evm.lef``
+     - none
+     - ``write_abstract_lef`` with occupied layers blocked, signal pins on
+       Metal2 and Metal3, supply pins on TopMetal1
+   * - timing models
+     - ``geneva_evm_slow.lib``, ``geneva_evm_fast.lib``
+     - slow, fast
+     - ``write_timing_model`` with the func constraints and that corner's
+       SPEF, in a session that loads only that corner
+   * - netlist
+     - ``geneva_evm.v``
+     - none
+     - final netlist with scan, tree, repair and tie cells
+   * - parasitics
+     - ``geneva_evm_slow.spef``, ``geneva_evm_fast.spef``
+     - slow, fast
+     - OpenRCX extraction of the final database, wire capacitance scaled by
+       1.12 at slow and 0.88 at fast as sign-off times the block
+   * - constraints
+     - ``geneva_evm_func.sdc``, ``geneva_evm_shift.sdc``
+     - none
+     - the block's constraints of modes func and shift
 
-Each timing model is written in an OpenROAD session that loads only its own
-corner, because a session with both corners gave the fast model the slow
-clock-to-output delays. The models start at the clock ports with no source
-latency, and leave out the ports' driving cells, whose delay the chip level
-adds with its own drivers. The slow model is timed with 12% more wire
-capacitance than the nominal SPEF and the fast model with 12% less, as the
-block was signed off, so a chip-level run that reads the SPEF should scale it
-the same way.
+Each timing model is written in its own session because a session with both
+corners loaded gave the fast model the slow clock-to-output delays. The models
+start at the clock ports with no source latency, and leave out the ports'
+driving cells (no ``set_driving_cell``), whose delay the chip level adds with
+its own drivers.
