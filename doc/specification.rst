@@ -732,9 +732,9 @@ rows) that is a core of 2,272.32 x 1,512.00 um (4,734 sites by 400 rows,
 aspect 1.503). The margin to the die edge is 10.08 um on the west and east
 sides. The floorplan keeps the rows on the 3.78 um grid in die coordinates, so
 the south and north margins round 10.08 um up to three rows (11.34 um). The die
-is therefore 2,292.48 x 1,534.68 um, or 3,518,223 um2. The bank rows take 1,589 um of the
-width, flush east, and the two-port stack with its 80 um and 100 um channels
-takes 591 um of the 1,129 um band between them.
+is therefore 2,292.48 x 1,534.68 um, or 3,518,223 um2. The bank rows take
+1,589 um of the width, flush east, and the two-port stack with its 80 um and
+100 um channels takes 591 um of the 1,129 um band between them.
 
 Port budgets
 ~~~~~~~~~~~~
