@@ -722,6 +722,10 @@ FRAME_BANKS changes the frame buffer by about 500 cells a bank and the macro
 count by one, so no bank count brings the cells near 31,000. We keep four
 banks (N up to 64), which gives the seven SRAMs of the plan.
 
+The planned size is therefore 62,000 cells in place of the estimate of 31,000.
+The sign-off size check holds the synthesized count to at most 1.5 times the
+planned size.
+
 Outline
 ~~~~~~~
 

@@ -61,9 +61,6 @@ Open:
   at the slow corner, although the two were balanced within 0.1 ns at the tree
   stage with placement estimates. Timing between the clocks passes, but the
   skew uses up margin that the chip level's 100 ps port skew also needs.
-- The design is about twice the requirements' estimate of 31,000 cells
-  (specification, Cells by unit). The locked planned size of 62,000 cells
-  matches the design; the estimate does not.
 - Mutants that survive: the lane's clock-gate enable held at 1 (every draw),
   which changes power but no output, the reset of the register file's
   write-strobe register removed, a register always loaded before use, and the
