@@ -1,5 +1,6 @@
 set corner $::env(CORNER)
 set margin 0.10   ;# ns an SRAM clock pin may lie from the mean of its registers
+set balance_limit 0.10   ;# ns between the two trees' mean arrivals
 
 proc fail {message} {
   puts "CLOCK-TREE FAIL: $message"
@@ -17,6 +18,7 @@ read_db $::env(ODB)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 source $::env(RC_FILE)
+set_wire_rc -clock -layers $::env(CLOCK_WIRE_LAYERS)
 set spef [file rootname $::env(ODB)]_$corner.spef
 if {[file exists $spef]} {
   read_spef $spef
@@ -57,48 +59,9 @@ proc mean {values} {
 }
 
 # SRAM REGISTER GROUPS
-# Registers that capture a port's read data, or for a write-only port those that
-# launch its data and address, found through up to 12 levels of logic.
-proc registers_from {nets forward} {
-  set found {}
-  set seen {}
-  for {set level 0} {$level < 12 && [llength $nets]} {incr level} {
-    set next {}
-    foreach net $nets {
-      if {[dict exists $seen $net]} continue
-      dict set seen $net 1
-      foreach iterm [$net getITerms] {
-        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock]} continue
-        if {[$master isSequential]} {
-          if {!$forward || [[$iterm getMTerm] getName] eq "D"} {
-            dict set found [$inst getName] 1
-          }
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
-            lappend next [$other getNet]
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  return [dict keys $found]
-}
-
-proc port_nets {inst pattern} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[string match $pattern [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  return [lsort -unique $nets]
-}
+# The tree stage places each SRAM clock pin by the same groups, so both read them
+# from one file.
+source $::env(FLOW_DIR)/sram_groups.tcl
 
 # TREES
 set sram_pins {}
@@ -138,22 +101,18 @@ foreach clock {clk axi_aclk} {
   }
   puts $line
 }
-puts [format "Tree balance at %s: clk mean minus axi_aclk mean %.3f ns" $corner \
-  [expr {[dict get $means clk] - [dict get $means axi_aclk]}]]
+set balance [expr {[dict get $means clk] - [dict get $means axi_aclk]}]
+puts [format "Tree balance at %s: clk mean minus axi_aclk mean %+.3f ns" $corner $balance]
 
 # SRAM PINS AGAINST THEIR REGISTERS
 set misses 0
 foreach entry $sram_pins {
   lassign $entry inst port pin
-  set registers [registers_from [port_nets $inst "${port}_DOUT*"] 1]
-  set kind capture
-  if {![llength $registers]} {
-    set registers [registers_from [concat [port_nets $inst "${port}_DIN*"] [port_nets $inst "${port}_ADDR*"]] 0]
-    set kind launch
-  }
+  lassign [sram_registers $inst $port] kind registers
   if {![llength $registers]} {
     fail "no registers found for [get_full_name $pin]"
   }
+  set registers [lmap register $registers {$register getName}]
   set times [lmap name $registers {arrival [get_pins $name/CLK]}]
   set sram [arrival $pin]
   set offset [expr {$sram - [mean $times]}]
@@ -164,7 +123,15 @@ foreach entry $sram_pins {
   }
 }
 
+set failures {}
 if {$misses} {
-  fail "$misses SRAM clock pins more than $margin ns from their registers at $corner"
+  lappend failures "$misses SRAM clock pins more than $margin ns from their registers at $corner"
 }
-puts "CLOCK-TREE PASS at $corner: [llength $sram_pins] SRAM clock pins within $margin ns of their registers"
+if {abs($balance) > $balance_limit} {
+  lappend failures [format "trees %.3f ns apart at %s, over %.2f ns" [expr {abs($balance)}] $corner $balance_limit]
+}
+if {[llength $failures]} {
+  fail [join $failures "; "]
+}
+puts [format "CLOCK-TREE PASS at %s: %d SRAM clock pins within %.2f ns of their registers, trees %.3f ns apart" \
+  $corner [llength $sram_pins] $margin [expr {abs($balance)}]]

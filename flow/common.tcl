@@ -20,8 +20,11 @@ proc load_constraints {} {
   set_false_path -setup -from [get_ports {scan_en test_mode}]
   source $::env(RC_FILE)
   scale_wire_rc $::env(RC_FILE)
+  foreach corner {slow fast} {
+    set_wire_rc -clock -layers $::env(CLOCK_WIRE_LAYERS) -corner $corner
+  }
   set_dont_use [get_lib_cells [concat $::env(DONT_USE) $::env(REPAIR_DONT_USE)]]
-  set_routing_layers -signal Metal2-Metal5
+  set_routing_layers -signal Metal2-Metal5 -clock [join [lrange $::env(CLOCK_WIRE_LAYERS) 0 1] -]
 }
 
 # CORNER PARASITICS

@@ -15,6 +15,11 @@ export RC_FILE = $(PLATFORM_DIR)/setRC.tcl
 export SLOW_WIRE_CAP = 1.12
 export FAST_WIRE_CAP = 0.88
 export FUNC_SDC = constraints/func.sdc
+# Clock trunks are routed on Metal4 and Metal5 and estimated with those layers'
+# mean RC. On release-1 that estimate came within 0.03 ns (clk) and 0.06 ns
+# (axi_aclk) of the extracted arrivals, where the platform's clock RC (2.5 ohm/um)
+# made the clk tree 0.5 ns too late and left the trees 0.43 ns apart.
+export CLOCK_WIRE_LAYERS = Metal4 Metal5
 export THREADS = 8
 
 # The clock-gate cells are instantiated in RTL only, and the double-drive reset flop has no scan twin.

@@ -6,56 +6,7 @@ load_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# SRAM CLOCK GROUPS
-# Each SRAM clock pin is timed against one group of registers: those that capture
-# its read data, or for a write-only port those that launch its inputs.
-proc registers_from {nets forward} {
-  set found {}
-  set seen {}
-  for {set level 0} {$level < 12 && [llength $nets]} {incr level} {
-    set next {}
-    foreach net $nets {
-      if {[dict exists $seen $net]} continue
-      dict set seen $net 1
-      if {$forward} {
-        set pins [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      } else {
-        set pins [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
-      }
-      foreach iterm $pins {
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock]} continue
-        if {[$master isSequential]} {
-          if {!$forward || [[$iterm getMTerm] getName] eq "D"} {
-            dict set found $inst 1
-          }
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
-            if {[$other getNet] ne "NULL"} {
-              lappend next [$other getNet]
-            }
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  return [dict keys $found]
-}
-
-proc port_nets {inst prefix} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set name [[$iterm getMTerm] getName]
-    if {[string match $prefix $name] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  return [lsort -unique $nets]
-}
+source $::env(FLOW_DIR)/sram_groups.tcl
 
 proc clock_net_of {inst} {
   foreach iterm [$inst getITerms] {
@@ -82,17 +33,13 @@ foreach inst [$block getInsts] {
   foreach port {A B} {
     set clock_pin [$inst findITerm ${port}_CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    set registers [registers_from [port_nets $inst "${port}_DOUT*"] 1]
-    if {![llength $registers]} {
-      set registers [registers_from [port_nets $inst "${port}_DIN*"] 0]
-      lappend registers {*}[registers_from [port_nets $inst "${port}_ADDR*"] 0]
-    }
+    set registers [lindex [sram_registers $inst $port] 1]
     if {![llength $registers]} {
       fail "no registers found for [$inst getName]/${port}_CLK"
     }
     set root [clock_root [$clock_pin getNet]]
     puts "SRAM clock [$inst getName]/${port}_CLK: [llength $registers] registers, clock $root"
-    lappend sram_groups [list $clock_pin $root [lsort -unique $registers]]
+    lappend sram_groups [list $clock_pin $root $registers]
   }
 }
 
@@ -149,10 +96,14 @@ foreach net [$block getNets] {
 puts "Registers on trunk nets moved onto $trunk_leaves new leaves"
 
 # SRAM CLOCK PINS
-# A pin joins the leaf whose arrival lies nearest the mean of its registers, among
-# the leaves with room that clock those registers or lie nearest the pin. Only
-# leaves of the pin's own clock count, because equivalence holds the macro to its
-# clock even where its registers sit behind a clock gate.
+# Each pin gets a buffer of its own just outside the macro's halo, fed from a net
+# one level above the leaves. On a shared leaf, bank 3's pin hung on 1,100 um of
+# the leaf's routed wire and came out 0.22 ns after its registers, against 0.085 ns
+# estimated here. The feeder is the one whose arrival plus a leaf stage lies
+# nearest the mean of the registers, among the feeders with room that drive their
+# leaves or the leaves nearest the pin. Only feeders of the pin's own clock count,
+# because equivalence holds the macro to its clock even where its registers sit
+# behind a clock gate.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::find_timing_cmd 1
@@ -167,73 +118,115 @@ proc register_mean {registers} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-set max_fanout $::env(CTS_CLUSTER_SIZE)
+proc feeder_of {leaf} {
+  set driver [$leaf getFirstOutput]
+  if {$driver eq "NULL" || [set input [[$driver getInst] findITerm A]] eq "NULL"} {
+    return NULL
+  }
+  return [$input getNet]
+}
+
+proc sink_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [arrival_at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return 0.0
+}
+
+proc net_loads {net} {
+  return [expr {[llength [$net getITerms]] - 1}]
+}
+
 set leaves {}
 foreach net [$block getNets] {
-  if {[string match clknet_leaf_* [$net getName]]} {
+  if {[string match clknet_leaf_* [$net getName]] || [string match trunk_leaf_net_* [$net getName]]} {
     dict lappend leaves [clock_root $net] $net
   }
 }
+set max_fanout $::env(CTS_CLUSTER_SIZE)
+set buffer_master [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
+set halo [expr {round(($::env(MACRO_HALO) + 2.0) * $dbu)}]
 set ranking {}
-foreach group $sram_groups {
+set buffers {}
+foreach group $sram_groups index [lsearch -all $sram_groups *] {
   lassign $group clock_pin root registers
   set mean [register_mean $registers]
-  set candidates {}
+  set pin_box [$clock_pin getBBox]
+  set pin_x [$pin_box xCenter]
+  set pin_y [$pin_box yCenter]
+
+  # Leaf stage of the registers, from their leaf buffer's input to their clock pin
+  set feeders {}
+  set stages {}
   foreach inst $registers {
-    set net [clock_net_of $inst]
-    if {$net ne "NULL" && [clock_root $net] eq $root} {
-      lappend candidates $net
-    }
+    set leaf [clock_net_of $inst]
+    if {$leaf eq "NULL" || [clock_root $leaf] ne $root || [set feeder [feeder_of $leaf]] eq "NULL"} continue
+    lappend feeders $feeder
+    lappend stages [expr {[arrival_at [$inst getName]/CLK] - [arrival_at [[[$leaf getFirstOutput] getInst] getName]/A]}]
   }
+  set stage [expr {[llength $stages] ? [tcl::mathop::+ {*}$stages] / [llength $stages] : 0.0}]
   if {[dict exists $leaves $root]} {
-    set pin_x [[$clock_pin getBBox] xCenter]
-    set pin_y [[$clock_pin getBBox] yCenter]
-    set ranked {}
-    foreach net [dict get $leaves $root] {
-      lassign [[[$net getFirstOutput] getInst] getLocation] x y
-      lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
+    set near {}
+    foreach leaf [dict get $leaves $root] {
+      lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
+      lappend near [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $leaf]
     }
-    lappend candidates {*}[lmap entry [lrange [lsort -integer -index 0 $ranked] 0 19] {lindex $entry 1}]
-  }
-  set ranked {}
-  foreach net [lsort -unique $candidates] {
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]} {
-        set offset [expr {abs([arrival_at [[$iterm getInst] getName]/CLK] - $mean)}]
-        lappend ranked [list $offset $net]
-        break
+    foreach entry [lrange [lsort -integer -index 0 $near] 0 19] {
+      set feeder [feeder_of [lindex $entry 1]]
+      if {$feeder ne "NULL"} {
+        lappend feeders $feeder
       }
     }
   }
+  set ranked {}
+  foreach feeder [lsort -unique $feeders] {
+    if {[clock_root $feeder] ne $root} continue
+    lappend ranked [list [expr {abs([sink_arrival $feeder] + $stage - $mean)}] $feeder]
+  }
+  if {![llength $ranked]} {
+    fail "no feeder net for [[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]"
+  }
   lappend ranking [lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}]
+
+  # The buffer stands outside the macro side nearest the pin
+  set macro_box [[$clock_pin getInst] getBBox]
+  set sides [list \
+    [list [expr {$pin_x - [$macro_box xMin]}] [expr {[$macro_box xMin] - $halo}] $pin_y] \
+    [list [expr {[$macro_box xMax] - $pin_x}] [expr {[$macro_box xMax] + $halo}] $pin_y] \
+    [list [expr {$pin_y - [$macro_box yMin]}] $pin_x [expr {[$macro_box yMin] - $halo}]] \
+    [list [expr {[$macro_box yMax] - $pin_y}] $pin_x [expr {[$macro_box yMax] + $halo}]]]
+  lassign [lindex [lsort -integer -index 0 $sides] 0] distance x y
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block sram_clock_net_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  $clock_pin connect $net
+  lappend buffers $buffer
 }
 
-# Every choice is made before the pins are connected, because each connection has
-# the tree timed again. A pin whose leaf then arrives too far from its registers,
-# with the pin's own load and wire, moves to the next leaf in its ranking.
-set loads {}
-foreach net [lsort -unique [concat {*}$ranking]] {
-  dict set loads $net [expr {[llength [$net getITerms]] - 1}]
-}
+# Every choice is made before the buffers are connected, because each connection
+# has the tree timed again. A pin that then arrives too far from its registers
+# moves to the next feeder in its ranking.
 set places [lrepeat [llength $sram_groups] -1]
 set best [lrepeat [llength $sram_groups] {}]
 set misplaced [lsearch -all $places -1]
-for {set round 0} {$round < 4 && [llength $misplaced]} {incr round} {
+for {set round 0} {$round < 6 && [llength $misplaced]} {incr round} {
   foreach index $misplaced {
-    set clock_pin [lindex $sram_groups $index 0]
+    set input [[lindex $buffers $index] findITerm A]
     set candidates [lindex $ranking $index]
     set place [lindex $places $index]
     for {set next [expr {$place + 1}]} {$next < [llength $candidates]} {incr next} {
-      if {[dict get $loads [lindex $candidates $next]] < $max_fanout} break
+      if {[net_loads [lindex $candidates $next]] < $max_fanout} break
     }
     if {$next >= [llength $candidates]} continue
     if {$place >= 0} {
-      $clock_pin disconnect
-      dict incr loads [lindex $candidates $place] -1
+      $input disconnect
     }
-    $clock_pin connect [lindex $candidates $next]
-    dict incr loads [lindex $candidates $next]
+    $input connect [lindex $candidates $next]
     lset places $index $next
   }
   estimate_parasitics -placement
@@ -243,7 +236,8 @@ for {set round 0} {$round < 4 && [llength $misplaced]} {incr round} {
     lassign $group clock_pin root registers
     set name "[[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]"
     set offset [expr {[arrival_at $name] - [register_mean $registers]}]
-    puts [format "SRAM clock %s on %s, %+.3f ns from the mean of its registers" $name [[$clock_pin getNet] getName] $offset]
+    set feeder [[[lindex $buffers $index] findITerm A] getNet]
+    puts [format "SRAM clock %s from %s, %+.3f ns from the mean of its registers" $name [$feeder getName] $offset]
     if {![llength [lindex $best $index]] || abs($offset) < abs([lindex $best $index 0])} {
       lset best $index [list $offset [lindex $places $index]]
     }
@@ -253,18 +247,15 @@ for {set round 0} {$round < 4 && [llength $misplaced]} {incr round} {
   }
 }
 
-# A pin still outside the tolerance goes back to the best leaf it was tried on.
+# A pin still outside the tolerance goes back to the best feeder it was tried on.
 foreach index $misplaced {
   lassign [lindex $best $index] offset place
-  set net [lindex $ranking $index $place]
-  if {$place == [lindex $places $index] || [dict get $loads $net] >= $max_fanout} continue
-  set clock_pin [lindex $sram_groups $index 0]
-  dict incr loads [$clock_pin getNet] -1
-  $clock_pin disconnect
-  $clock_pin connect $net
-  dict incr loads $net
-  puts [format "SRAM clock %s back on %s, %+.3f ns" [[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName] \
-    [[$clock_pin getNet] getName] $offset]
+  set feeder [lindex $ranking $index $place]
+  set input [[lindex $buffers $index] findITerm A]
+  if {$place == [lindex $places $index] || [net_loads $feeder] >= $max_fanout} continue
+  $input disconnect
+  $input connect $feeder
+  puts [format "SRAM clock buffer %s back on %s, %+.3f ns" [[lindex $buffers $index] getName] [$feeder getName] $offset]
 }
 
 # TREE BALANCE

@@ -129,6 +129,13 @@ command = "make check-clock-tree"
 says = "SRAM clock pins more than 0.10 ns from their registers"
 
 [[fault]]
+name = "clock_trees_apart"
+build = "openroad -no_init -no_splash -exit tests/faults/clock_trees_apart.tcl"
+needs = ["build/flow/7_cts.odb"]
+command = "make check-clock-tree"
+says = "CLOCK-TREE FAIL: trees"
+
+[[fault]]
 name = "register_fanout_over_limit"
 build = "openroad -no_init -no_splash -exit tests/faults/register_fanout_over_limit.tcl"
 needs = ["build/flow/9_final.odb"]
