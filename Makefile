@@ -37,7 +37,7 @@ HASH_cts = $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
 HASH_route = $(FLOW_DIR)/route.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
 HASH_eco = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
 HASH_finish = $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/stream.py $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
-HASH_views = $(FLOW_DIR)/views.tcl $(FUNC_SDC)
+HASH_views = $(FLOW_DIR)/views.tcl $(FUNC_SDC) constraints/shift.sdc
 
 SECTION_synth = SYNTHESIS
 SECTION_floorplan = FLOORPLAN
@@ -102,11 +102,16 @@ $(BUILD)/9_final.odb: $(BUILD)/8_eco.odb $(BUILD)/hash/finish
 	$(call openroad_stage,finish)
 
 # HAND-OFF VIEWS
-# Each Liberty corner is written in a session of its own.
+# Each Liberty corner and each mode's constraints are written in a session of their own.
 export VIEWS = $(BUILD)/views
+MODES = func shift
 $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/9_final.odb $(BUILD)/hash/views
-	@mkdir -p $(VIEWS)
-	IN=$< CORNER=$* $(OPENROAD) $(FLOW_DIR)/views.tcl > $(LOGS)/views_$*.log
+	@mkdir -p $(VIEWS) $(LOGS)
+	IN=$< CORNER=$* $(OPENROAD) $(FLOW_DIR)/views.tcl > $(LOGS)/views_$*.log 2>&1
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/9_final.odb $(BUILD)/hash/views
+	@mkdir -p $(VIEWS) $(LOGS)
+	IN=$< CORNER=slow MODE=$* $(OPENROAD) $(FLOW_DIR)/views.tcl > $(LOGS)/views_$*.log 2>&1
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/4_pdn.odb
@@ -116,8 +121,8 @@ cts: $(BUILD)/7_cts.odb
 route: $(BUILD)/8_route.odb
 eco: $(BUILD)/8_eco.odb
 gds: $(BUILD)/9_final.odb
-views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
-	@ls $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).sdc
+views: $(foreach corner,slow fast,$(VIEWS)/$(DESIGN)_$(corner).lib) $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+	@ls $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v _slow.spef _fast.spef)
 
 # Routed layout picture for the run records.
 picture: $(BUILD)/9_final.odb

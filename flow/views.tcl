@@ -6,12 +6,25 @@ foreach lib [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}] {
   read_liberty $lib
 }
 read_db $::env(IN)
+set stem [file rootname $::env(IN)]
+set views $::env(VIEWS)/$::env(DESIGN)
+set ::clock_tree_built 1
 
-# CONSTRAINTS
+# MODE CONSTRAINTS
+# Each mode is handed over as sign-off timed it, driving cells included, with the
+# port budgets resolved to their reference registers at the slow corner.
+if {[info exists ::env(MODE)]} {
+  read_sdc constraints/$::env(MODE).sdc
+  read_spef ${stem}_$corner.spef
+  write_sdc -no_timestamp ${views}_$::env(MODE).sdc
+  exit
+}
+
+# MODEL CONSTRAINTS
 # The ports' driving cells are left out, because the model would add their delay
 # to every arc. The chip level drives the ports with its own cells.
 set source [open $::env(FUNC_SDC)]
-set constraints [open $::env(VIEWS)/constraints_$corner.sdc w]
+set constraints [open $::env(BUILD)/views_func_$corner.sdc w]
 foreach line [split [read $source] \n] {
   if {![string match set_driving_cell* $line]} {
     puts $constraints $line
@@ -19,20 +32,21 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $constraints
-set ::clock_tree_built 1
-read_sdc $::env(VIEWS)/constraints_$corner.sdc
-read_spef [file rootname $::env(IN)]_$corner.spef
+read_sdc $::env(BUILD)/views_func_$corner.sdc
+read_spef ${stem}_$corner.spef
 
 # TIMING MODEL
 # The model starts at the clock ports, so source latency is left to the chip level.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name $::env(DESIGN)_$corner $::env(VIEWS)/$::env(DESIGN)_$corner.lib
+write_timing_model -library_name $::env(DESIGN)_$corner ${views}_$corner.lib
 
-# ABSTRACT, NETLIST AND CONSTRAINTS
+# PARASITICS
+# The corner's SPEF carries the wire capacitance scaled as sign-off reads it.
+file copy -force ${stem}_$corner.spef ${views}_$corner.spef
+
+# ABSTRACT, NETLIST AND LAYOUT
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/$::env(DESIGN).lef
-  write_verilog $::env(VIEWS)/$::env(DESIGN).v
-  write_sdc -no_timestamp $::env(VIEWS)/$::env(DESIGN).sdc
-  file copy -force [file rootname $::env(IN)].spef $::env(VIEWS)/$::env(DESIGN).spef
-  file copy -force [file rootname $::env(IN)].gds $::env(VIEWS)/$::env(DESIGN).gds
+  write_abstract_lef -bloat_occupied_layers $views.lef
+  write_verilog $views.v
+  file copy -force $stem.gds $views.gds
 }
