@@ -6,9 +6,11 @@ FANOUT_ODB ?= $(BUILD)/9_final.odb
 CLONE_BUILD ?= build/one_copy
 CLONE_PLACED ?= $(BUILD)/6_place.odb
 CLONE_FINAL ?= $(BUILD)/9_final.odb
-OWN_CHECKS = check-reset-x check-scan-shift check-clock-tree check-fanout clone-report
+# The model's arcs may differ from the block's own timing by this much (ns).
+VIEWS_TOLERANCE ?= 0.010
+OWN_CHECKS = check-reset-x check-scan-shift check-clock-tree check-fanout clone-report check-views
 
-.PHONY: check-reset-x check-scan-shift check-clock-tree check-fanout clone-report
+.PHONY: check-reset-x check-scan-shift check-clock-tree check-fanout clone-report check-views
 
 check-reset-x: synth
 	checks/reset_x.sh $(RESET_NETLIST)
@@ -47,3 +49,8 @@ clone-report:
 	grep -vE "^\[(INFO|WARNING)" $(LOGS)/clone_report.log; \
 	grep -q "^CLONE-REPORT" $(LOGS)/clone_report.log || echo "CLONE-REPORT FAIL: no result"; \
 	grep -q "^CLONE-REPORT PASS" $(LOGS)/clone_report.log
+
+# Hand-off views read back with the kit and timed against the final database,
+# one corner a session. The views are read as they stand, so make views comes first.
+check-views:
+	checks/views.sh $(BUILD) $(VIEWS) $(VIEWS_TOLERANCE)
