@@ -142,6 +142,13 @@ needs = ["build/one_copy/6_place.odb", "build/flow/6_place.odb", "build/flow/9_f
 command = "make clone-report CLONE_REFERENCE=build/one_copy/6_place.odb"
 says = "CLONE-REPORT FAIL: no counterpart for coefficient in the reference database"
 
+[[fault]]
+name = "fast_model_slow_libraries"
+build = "bash tests/faults/fast_model_slow_libraries.sh"
+needs = ["build/flow/9_final.odb", "build/flow/9_final_slow.spef", "build/flow/9_final_fast.spef", "build/flow/views/geneva_evm.gds", "build/flow/views/geneva_evm.v", "build/flow/views/geneva_evm_slow.spef", "build/flow/views/geneva_evm_fast.spef"]
+command = "make check-views"
+says = "fast model's setup arcs differ from the block's"
+
 # GOALS
 # The chip grid takes 1% of the 3% rail budget, so the block keeps to 2%.
 [[goal]]
