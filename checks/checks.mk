@@ -6,8 +6,10 @@ FANOUT_ODB ?= $(BUILD)/9_final.odb
 CLONE_BUILD ?= build/one_copy
 CLONE_PLACED ?= $(BUILD)/6_place.odb
 CLONE_FINAL ?= $(BUILD)/9_final.odb
-# The model's arcs may differ from the block's own timing by this much (ns).
-VIEWS_TOLERANCE ?= 0.010
+# Allowed difference between a model's arcs and the block's own timing (ns). The
+# only difference measured on release-1 was the model's reading of the output
+# driver's load table (1.1 ps), and a model of the other corner is off by tenths.
+VIEWS_TOLERANCE ?= 0.005
 OWN_CHECKS = check-reset-x check-scan-shift check-clock-tree check-fanout clone-report check-views
 
 .PHONY: check-reset-x check-scan-shift check-clock-tree check-fanout clone-report check-views

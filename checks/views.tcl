@@ -16,23 +16,20 @@ proc miss {message} {
 proc port_arcs {} {
   set arcs {}
   sta::worst_slack_cmd max
-  sta::worst_slack_cmd min
   foreach port [all_outputs] {
     set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
     foreach rf {rise fall} {
-      foreach {side kind} {max output min output_min} {
-        set paths [$vertex path_iterator $rf $side]
-        while {[$paths has_next]} {
-          set path [$paths next]
-          if {![regexp {^\S+ \S+ \S+ (\S+) \^} [$path tag] -> clock]} continue
-          set key [list $kind [get_full_name $port] $clock $rf]
-          set arrival [sta::time_sta_ui [$path arrival]]
-          if {![dict exists $arcs $key] || [tcl::mathfunc::$side $arrival [dict get $arcs $key]] != [dict get $arcs $key]} {
-            dict set arcs $key $arrival
-          }
+      set paths [$vertex path_iterator $rf max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) \^} [$path tag] -> clock]} continue
+        set key [list output [get_full_name $port] $clock $rf]
+        set arrival [sta::time_sta_ui [$path arrival]]
+        if {![dict exists $arcs $key] || $arrival > [dict get $arcs $key]} {
+          dict set arcs $key $arrival
         }
-        $paths finish
       }
+      $paths finish
     }
   }
 
@@ -162,22 +159,26 @@ puts "LEF: [$master getWidth] x [$master getHeight] dbu, [dict size $lef_pins] p
 # MODEL IN A TOP
 # The model is instantiated in a top with the same ports and timed there, as the
 # chip level will time it.
-set buses {}
+set directions {}
+set indices {}
 foreach mterm [$master getMTerms] {
   if {[$mterm getSigType] in {POWER GROUND}} continue
   set name [$mterm getName]
-  set index 0
+  set index ""
   regexp {^(.*)\[(\d+)\]$} $name -> name index
-  dict set buses $name direction [string tolower [$mterm getIoType]]
-  dict lappend buses $name indices $index
+  dict set directions $name [string tolower [$mterm getIoType]]
+  dict lappend indices $name $index
 }
 set netlist [open $work/top_$corner.v w]
-puts $netlist "module views_top ([join [dict keys $buses] {, }]);"
+puts $netlist "module views_top ([join [dict keys $directions] {, }]);"
 set connections {}
-dict for {name bus} $buses {
-  set indices [lsort -integer [dict get $bus indices]]
-  set range [expr {[llength $indices] > 1 ? "\[[lindex $indices end]:[lindex $indices 0]\] " : ""}]
-  puts $netlist "  [dict get $bus direction] $range$name;"
+dict for {name direction} $directions {
+  set range ""
+  if {[lindex [dict get $indices $name] 0] ne ""} {
+    set bits [lsort -integer [dict get $indices $name]]
+    set range "\[[lindex $bits end]:[lindex $bits 0]\] "
+  }
+  puts $netlist "  $direction $range$name;"
   lappend connections ".$name\($name\)"
 }
 puts $netlist "  $::env(DESIGN) u_block ([join $connections {, }]);"
@@ -193,8 +194,11 @@ foreach line [split [read $source] \n] {
   }
 }
 close $source
+# The clocks are propagated, as at the chip level after its tree. With ideal
+# clocks OpenSTA took the model's clock-tree insertion off its clock-to-output
+# arcs, which read 2.2 ns early on the AXI outputs.
+set_propagated_clock [all_clocks]
 set model_arcs [port_arcs]
-set counts {}
 
 # COMPARISON
 # The model is judged against the block's own timing without derates, which
@@ -202,22 +206,12 @@ set counts {}
 # for the integration notes.
 set tolerance $::env(TOLERANCE)
 set worst {}
-set missing 0
+set counts {}
 dict for {key values} $block_arcs {
   lassign $key kind port clock rf
   lassign $values value derated
-  if {$kind eq "output_min"} {
-    if {![dict exists $model_arcs [list output $port $clock $rf]]} continue
-    set model [dict get $model_arcs [list output $port $clock $rf]]
-    set optimism [expr {$model - $value}]
-    if {![dict exists $worst output_min] || $optimism > [lindex [dict get $worst output_min] 0]} {
-      dict set worst output_min [list $optimism $port $rf]
-    }
-    continue
-  }
   if {![dict exists $model_arcs $key]} {
     miss "the model has no $kind arc of $port ($rf) against $clock"
-    incr missing
     continue
   }
   set model [dict get $model_arcs $key]
@@ -233,7 +227,6 @@ dict for {key values} $block_arcs {
 dict for {key value} $model_arcs {
   if {![dict exists $block_arcs $key]} {
     miss "the model's [lindex $key 0] arc of [lindex $key 1] against [lindex $key 2] has no path in the block"
-    incr missing
   }
 }
 if {![dict exists $counts setup] || ![dict exists $counts output]} {
@@ -249,10 +242,5 @@ foreach kind {setup hold output} {
     miss [format "%s model's %s arcs differ from the block's by up to %.3f ns (%s %s), over %.3f ns" \
             $corner $kind $error $port $rf $tolerance]
   }
-}
-if {[dict exists $worst output_min]} {
-  lassign [dict get $worst output_min] optimism port rf
-  puts [format "Clock to output %s: the model carries the latest arrival, up to %.4f ns later than the earliest (%s %s)" \
-          $corner $optimism $port $rf]
 }
 puts "Compared $corner: [expr {[dict size $block_arcs]}] block figures, [dict size $model_arcs] model arcs"
