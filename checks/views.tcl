@@ -92,7 +92,8 @@ if {$::env(SIDE) eq "block"} {
   foreach bterm [$block getBTerms] {
     puts $figures "pin [$bterm getName] [$bterm getIoType]"
   }
-  # write_timing_model leaves the derates to the chip level.
+  # The model is judged without derates, which write_timing_model leaves to the
+  # chip level. The derated arcs are kept to show what that leaves out.
   set derated [port_arcs]
   unset_timing_derate
   dict for {key value} [port_arcs] {
@@ -127,7 +128,7 @@ set block_pins {}
 set block_arcs {}
 foreach line [split [read $source] \n] {
   switch -- [lindex $line 0] {
-    size { lassign $line - width height }
+    size { lassign [lrange $line 1 2] width height }
     pin { dict set block_pins [lindex $line 1] [lindex $line 2] }
     arc { dict set block_arcs [lrange $line 1 4] [lrange $line 5 6] }
   }
