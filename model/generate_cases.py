@@ -36,6 +36,9 @@ CASES = (
     # Pass one's prologue waits in the drain for symbol 15 to be stored in bank 0
     dict(name="n17", symbols=17, modulation=1, skip_signal=1, seed=114, snr_db=27.0,
          taps=MILD, phase=(0.9, -0.01), slope=(0.0, 0.002)),
+    # Two full banks, so pass two reads bank 1 to its last word
+    dict(name="n32", symbols=32, modulation=2, skip_signal=1, seed=117, snr_db=28.0,
+         taps=MILD, phase=(-0.3, 0.012), slope=(0.01, 0.001)),
     dict(name="phase_wrap", symbols=24, modulation=1, skip_signal=1, seed=107, snr_db=25.0,
          taps=MILD, phase=(2.2, 0.13), slope=(0.25, 0.004)),
     # Notch about 39 dB below the mean power at subcarrier 10

@@ -193,6 +193,7 @@ module geneva_evm_tb;
   int first_accept_edge = 0;
   int last_result_edge = 0;
   int stream_index = 0;
+  int idle_cycles = 0;  // input cycles without a sample since the frame's first
   realtime first_accept_ns = 0.0;
   realtime last_result_ns = 0.0;
   int results_total = 0;
@@ -771,11 +772,14 @@ module geneva_evm_tb;
         if (stream_index == 0) begin
           first_accept_edge = edge_count;
           first_accept_ns = $realtime;
+          idle_cycles = 0;
           frame_starts++;
         end
         in_frame = 1'b1;
         last_progress_edge = edge_count;
         stream_index++;
+      end else if (in_frame) begin
+        idle_cycles++;
       end
     end
     s_axis_tvalid = 1'b0;
@@ -847,6 +851,10 @@ module geneva_evm_tb;
     while (!results_done) @(negedge clk);
     $display("frame %s: %0d symbols, %0d results, %0d cycles from the first sample to the last result",
              case_name[slot], cfg[slot][0], result_count[slot], last_result_edge - first_accept_edge);
+    $display("FIGURE frame_symbols %0d", cfg[slot][0]);
+    $display("FIGURE frame_skip_signal %0d", cfg[slot][2]);
+    $display("FIGURE frame_idle_cycles %0d", idle_cycles);
+    $display("FIGURE frame_cycles %0d", last_result_edge - first_accept_edge);
     if (ctrl_value[IRQ_ENABLE]) begin
       irq_allowed = 1'b1;
       wait_irq(1'b1, IRQ_LIMIT, "after the last result");
@@ -921,7 +929,6 @@ module geneva_evm_tb;
   task automatic test_workload();
     load_case(0, "workload");
     run_frame(0, 1'b0);
-    $display("FIGURE frame_cycles %0d", last_result_edge - first_accept_edge);
     $display("FIGURE frame_start_ns %0.1f", first_accept_ns);
     $display("FIGURE frame_end_ns %0.1f", last_result_ns);
   endtask
@@ -969,6 +976,9 @@ module geneva_evm_tb;
     clear_status();
     load_case(0, "n17");
     run_frame(0, 1'b0);
+    clear_status();
+    load_case(1, "n32");
+    run_frame(1, 1'b0);
   endtask
 
   task automatic test_single(input string name);
@@ -1257,6 +1267,7 @@ module geneva_evm_tb;
       "full_scale": watchdog_cycles = 50000;
       "modulations": watchdog_cycles = 36000;
       "fade": watchdog_cycles = 42000;
+      "short": watchdog_cycles = 42000;
       default: watchdog_cycles = 30000;
     endcase
     start_up();
@@ -1287,6 +1298,7 @@ module geneva_evm_tb;
     if (read_edges.size() > 0) fail("res_read without res_valid at the end");
     if (results_total == 0) fail("no result checked");
     $display("%0d results checked in %0d clk cycles", results_total, edge_count);
+    $display("FIGURE results_checked %0d", results_total);
     $display("FIGURE result_latency %0d", result_latency);
     if (!failed) $display("BENCH PASS");
     $finish;
