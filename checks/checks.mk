@@ -6,9 +6,14 @@ FANOUT_ODB ?= $(BUILD)/9_final.odb
 CLONE_BUILD ?= build/one_copy
 CLONE_PLACED ?= $(BUILD)/6_place.odb
 CLONE_FINAL ?= $(BUILD)/9_final.odb
-OWN_CHECKS = check-reset-x check-scan-shift check-clock-tree check-fanout clone-report
+PERF_SIGNOFF ?= build/signoff/geneva_evm
+PERF_POWER ?= $(PERF_SIGNOFF)
+PERF_RUN ?= $(notdir $(PERF_SIGNOFF))
+PERF_COMMIT ?= $(shell git rev-parse --short HEAD)
+PERF_RECORD ?= build/perf_report.rst
+OWN_CHECKS = check-reset-x check-scan-shift check-clock-tree check-fanout clone-report perf-report
 
-.PHONY: check-reset-x check-scan-shift check-clock-tree check-fanout clone-report
+.PHONY: check-reset-x check-scan-shift check-clock-tree check-fanout clone-report perf-report
 
 check-reset-x: synth
 	checks/reset_x.sh $(RESET_NETLIST)
@@ -47,3 +52,9 @@ clone-report:
 	grep -vE "^\[(INFO|WARNING)" $(LOGS)/clone_report.log; \
 	grep -q "^CLONE-REPORT" $(LOGS)/clone_report.log || echo "CLONE-REPORT FAIL: no result"; \
 	grep -q "^CLONE-REPORT PASS" $(LOGS)/clone_report.log
+
+# Frame times and result latency from the FIGURE lines of a sign-off run's bench logs,
+# on RTL and the final netlist, with the power of the workload frame.
+perf-report:
+	python3 checks/perf_report.py --signoff $(PERF_SIGNOFF) --power $(PERF_POWER) \
+	  --run $(PERF_RUN) --commit "$(PERF_COMMIT)" --out $(PERF_RECORD)
