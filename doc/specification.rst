@@ -671,6 +671,9 @@ training divide ends last for N of 20 or fewer.
    * - 4
      - 3,364
      - ``n4``
+   * - 32
+     - 7,872
+     - ``n32``
    * - 64
      - 14,528
      - ``workload``, 272 cycles inside the 14,800 target

@@ -107,9 +107,11 @@ own checks are:
 | `check-clock-tree` | tree arrivals, skew and balance, and each SRAM clock pin against its registers |
 | `check-fanout` | loads of every register on the routed database, at most 24 |
 | `clone-report` | each clone group's copies, loads and slack against a build with one copy per group |
+| `perf-report` | frame time of every bench frame against T(N) and of the workload frame against 14,800 cycles, one result latency of at most 12 cycles over all runs on RTL and the final netlist, and the workload frame's power; writes `build/perf_report.rst` |
 
 Each is seen to fail on a deliberate fault (`tests/faults/`, run by sign-off's
-faults check). `model/generate_cases.py` writes the bench cases in
+faults check), except `perf-report`, which reads the sign-off run's own logs
+and was seen to fail on damaged copies of them. `model/generate_cases.py` writes the bench cases in
 `tests/cases/`, and `make picture` draws the routed layout.
 
 Tools the project needs: `signoff` (the project's sign-off command), Yosys
