@@ -9,6 +9,7 @@ CLONE_FINAL ?= $(BUILD)/9_final.odb
 PERF_SIGNOFF ?= build/signoff/geneva_evm
 PERF_POWER ?= $(PERF_SIGNOFF)
 PERF_RUN ?= $(notdir $(PERF_SIGNOFF))
+PERF_POWER_RUN ?= $(PERF_RUN)
 PERF_COMMIT ?= $(shell git rev-parse --short HEAD)
 PERF_RECORD ?= build/perf_report.rst
 OWN_CHECKS = check-reset-x check-scan-shift check-clock-tree check-fanout clone-report perf-report
@@ -57,4 +58,4 @@ clone-report:
 # on RTL and the final netlist, with the power of the workload frame.
 perf-report:
 	python3 checks/perf_report.py --signoff $(PERF_SIGNOFF) --power $(PERF_POWER) \
-	  --run $(PERF_RUN) --commit "$(PERF_COMMIT)" --out $(PERF_RECORD)
+	  --run $(PERF_RUN) --power-run $(PERF_POWER_RUN) --commit "$(PERF_COMMIT)" --out $(PERF_RECORD)
