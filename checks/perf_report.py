@@ -71,6 +71,8 @@ def read_log(path, by_frame=True):
                     raise ReportError("%s: FIGURE %s where FIGURE %s was due" % (path, name, FRAME_FIELDS[len(fields)]))
                 fields.append(int(value))
                 if len(fields) == len(FRAME_FIELDS):
+                    if fields[1] not in TRAINING_END:
+                        raise ReportError("%s: FIGURE frame_skip_signal %d" % (path, fields[1]))
                     frames.append(dict(case=label or "?", symbols=fields[0], skip_signal=fields[1],
                                        idle=fields[2], cycles=fields[3]))
                     fields = []
@@ -95,6 +97,8 @@ def read_log(path, by_frame=True):
 
 
 def read_runs(signoff, names):
+    if WORKLOAD_RUN not in names:
+        raise ReportError("the bench has no run %s" % WORKLOAD_RUN)
     runs = {}
     for name in names:
         rtl = read_log(os.path.join(signoff, "bench", "run.%s.log" % name))
@@ -104,6 +108,9 @@ def read_runs(signoff, names):
             if [(f["case"], f["symbols"]) for f in log["frames"]] != [(f["case"], f["symbols"]) for f in rtl["frames"]]:
                 raise ReportError("%s: frames differ from the RTL run's" % log["path"])
         runs[name] = dict(rtl=rtl, final=final)
+    workload = runs[WORKLOAD_RUN]["rtl"]["frames"]
+    if len(workload) != 1 or workload[0]["symbols"] != 64:
+        raise ReportError("run %s does not hold one frame of 64 symbols" % WORKLOAD_RUN)
     return runs
 
 
@@ -183,7 +190,7 @@ def judge(runs):
             rows.append(dict(run=name, case=frame["case"], symbols=frame["symbols"],
                              signal="yes" if frame["skip_signal"] else "no",
                              idle=spread([frame["idle"]] + [f["idle"] for f in finals]),
-                             formula="{:,}".format(low) if low == high else "{:,} to {:,}".format(low, high),
+                             formula=spread([low, high]),
                              rtl="{:,}".format(frame["cycles"]), final=spread([f["cycles"] for f in finals]),
                              verdict=verdict))
     for source, symbols in seen.items():
