@@ -10,9 +10,15 @@ CLONE_FINAL ?= $(BUILD)/9_final.odb
 # only difference measured on release-1 was the model's reading of the output
 # driver's load table (1.1 ps), and a model of the other corner is off by tenths.
 VIEWS_TOLERANCE ?= 0.005
-OWN_CHECKS = check-reset-x check-scan-shift check-clock-tree check-fanout clone-report check-views
+PERF_SIGNOFF ?= build/signoff/geneva_evm
+PERF_POWER ?= $(PERF_SIGNOFF)
+PERF_RUN ?= $(notdir $(PERF_SIGNOFF))
+PERF_POWER_RUN ?= $(PERF_RUN)
+PERF_COMMIT ?= $(shell git rev-parse --short HEAD)
+PERF_RECORD ?= build/perf_report.rst
+OWN_CHECKS = check-reset-x check-scan-shift check-clock-tree check-fanout clone-report check-views perf-report
 
-.PHONY: check-reset-x check-scan-shift check-clock-tree check-fanout clone-report check-views
+.PHONY: check-reset-x check-scan-shift check-clock-tree check-fanout clone-report check-views perf-report
 
 check-reset-x: synth
 	checks/reset_x.sh $(RESET_NETLIST)
@@ -56,3 +62,9 @@ clone-report:
 # one corner a session. The views are read as they stand, so make views comes first.
 check-views:
 	checks/views.sh $(BUILD) $(VIEWS) $(VIEWS_TOLERANCE)
+
+# Frame times and result latency from the FIGURE lines of a sign-off run's bench logs,
+# on RTL and the final netlist, with the power of the workload frame.
+perf-report:
+	python3 checks/perf_report.py --signoff $(PERF_SIGNOFF) --power $(PERF_POWER) \
+	  --run $(PERF_RUN) --power-run $(PERF_POWER_RUN) --commit "$(PERF_COMMIT)" --out $(PERF_RECORD)
