@@ -19,7 +19,7 @@ define openroad_stage
 	  echo "FLOW FAILED: a constraint matches nothing"; rm -f $@; exit 1; fi
 endef
 
-.PHONY: all synth floorplan global-place place cts route eco gds views picture signoff ci-flow check-floorplan ci units clean-flow FORCE
+.PHONY: all synth floorplan global-place place cts route eco shift-eco gds views picture signoff ci-flow check-floorplan ci units clean-flow FORCE
 all: gds
 
 # INPUTS BY STAGE
@@ -34,8 +34,9 @@ HASH_pdn = $(FLOW_DIR)/pdn.tcl $(OPENROAD_FILES)
 HASH_global_place = $(FLOW_DIR)/place.tcl $(OPENROAD_FILES)
 HASH_place = $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
 HASH_cts = $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
-HASH_route = $(FLOW_DIR)/route.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
-HASH_eco = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
+HASH_route = $(FLOW_DIR)/route.tcl $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
+HASH_eco = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
+HASH_shift_eco = $(FLOW_DIR)/shift_eco.tcl $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES) $(SHIFT_SDC)
 HASH_finish = $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/stream.py $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
 HASH_views = $(FLOW_DIR)/views.tcl $(FUNC_SDC)
 
@@ -47,6 +48,7 @@ SECTION_place = REPAIR
 SECTION_cts = CLOCK TREE
 SECTION_route = ROUTING
 SECTION_eco = ECO
+SECTION_shift_eco = ECO
 SECTION_finish = FINISH
 SECTION_views = VIEWS
 
@@ -97,8 +99,16 @@ $(BUILD)/8_route.spef: $(BUILD)/8_route.odb
 $(BUILD)/8_eco.odb: $(BUILD)/8_route.odb $(BUILD)/8_route.spef $(BUILD)/hash/eco
 	$(call openroad_stage,eco)
 
+# Shift mode is timed in a session of its own on the func ECO's wires, and its
+# hold repaired there.
+$(BUILD)/8_eco.spef: $(BUILD)/8_eco.odb
+	IN=$< OUT=$@ $(OPENROAD) $(FLOW_DIR)/extract.tcl > $(LOGS)/8_eco_extract.log
+
+$(BUILD)/8_shift_eco.odb: $(BUILD)/8_eco.odb $(BUILD)/8_eco.spef $(BUILD)/hash/shift_eco
+	$(call openroad_stage,shift_eco)
+
 # The final database comes with its DEF, netlist, parasitics and GDS.
-$(BUILD)/9_final.odb: $(BUILD)/8_eco.odb $(BUILD)/hash/finish
+$(BUILD)/9_final.odb: $(BUILD)/8_shift_eco.odb $(BUILD)/hash/finish
 	$(call openroad_stage,finish)
 
 # HAND-OFF VIEWS
@@ -115,6 +125,7 @@ place: $(BUILD)/6_place.odb
 cts: $(BUILD)/7_cts.odb
 route: $(BUILD)/8_route.odb
 eco: $(BUILD)/8_eco.odb
+shift-eco: $(BUILD)/8_shift_eco.odb
 gds: $(BUILD)/9_final.odb
 views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
 	@ls $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).sdc

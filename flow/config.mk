@@ -104,10 +104,11 @@ export ANTENNA_MARGIN = 20
 export ANTENNA_ROUNDS = 3
 
 # ECO
-# Sign-off found hold misses of up to 0.05 ns in the shift mode, which the flow
-# does not time, so hold keeps a wider margin here than at the tree.
+# The func ECO and the shift ECO after it repair hold with the tree's margin,
+# because the flow's final func hold read within 1 ps of sign-off's in release-1.
 export ECO_SETUP_MARGIN = 0.05
-export ECO_HOLD_MARGIN = 0.08
+export ECO_HOLD_MARGIN = 0.05
+export SHIFT_SDC = constraints/shift.sdc
 
 # FINISH
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,9 +1,9 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/stage.tcl
+source $::env(FLOW_DIR)/droute.tcl
 read_db $::env(IN)
 set ::clock_tree_built 1
 load_constraints
-set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
 # Estimates at global route missed the long wires of some placement buffers
@@ -13,14 +13,7 @@ set block [ord::get_db_block]
 read_corner_parasitics [file rootname $::env(IN)]
 report_stage eco_before
 
-set places {}
-set connections {}
-foreach inst [$block getInsts] {
-  dict set places $inst [$inst getLocation]
-}
-foreach net [$block getNets] {
-  dict set connections $net [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-}
+set record [record_connections]
 global_route -start_incremental
 
 # DESIGN RULES
@@ -37,36 +30,9 @@ detailed_placement
 global_connect
 
 # REROUTE
-# Every net whose pins changed or moved loses its wires, and only those nets are
-# routed again.
-set touched 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set changed [expr {![dict exists $connections $net] ||
-    [dict get $connections $net] ne [lsort [lmap iterm [$net getITerms] {$iterm getId}]]}]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {!$changed && (![dict exists $places $inst] || [dict get $places $inst] ne [$inst getLocation])} {
-      set changed 1
-    }
-  }
-  if {$changed && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
-  }
-}
-puts "ECO: $touched nets to route again"
+puts "ECO: [unroute_changed_nets $record] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco.rpt
-set_thread_count $::env(ROUTE_THREADS)
-set_routing_layers -signal Metal1-Metal5
-set route_options [list -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1]
-detailed_route {*}$route_options
-for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
-  global_connect
-  detailed_route {*}$route_options
-}
-check_antennas -report_file $::env(REPORTS)/eco_antennas.txt
+detailed_route_with_antennas $::env(REPORTS)/eco_drc.rpt $::env(REPORTS)/eco_antennas.txt
 
 # CHECKS
 global_connect

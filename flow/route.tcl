@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/stage.tcl
+source $::env(FLOW_DIR)/droute.tcl
 read_db $::env(IN)
 set ::clock_tree_built 1
 load_constraints
@@ -61,20 +62,7 @@ check_supplies
 write_db [file rootname $::env(OUT)]_global.odb
 
 # DETAILED ROUTE
-# Metal1 joins the signal layers here for short connections beside the pins.
-set_thread_count $::env(ROUTE_THREADS)
-set_routing_layers -signal Metal1-Metal5
-set route_options [list -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1]
-detailed_route {*}$route_options
-
-# ANTENNAS AFTER ROUTING
-# Each repair reroutes the nets it touched, and the router's first passes with them.
-for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
-  global_connect
-  detailed_route {*}$route_options
-}
-check_antennas -report_file $::env(REPORTS)/route_antennas.txt
+detailed_route_with_antennas $::env(REPORTS)/route_drc.rpt $::env(REPORTS)/route_antennas.txt
 
 # CHECKS
 global_connect

@@ -1,0 +1,54 @@
+# DETAILED ROUTE AND ANTENNAS
+# Metal1 joins the signal layers here for short connections beside the pins.
+# Each antenna repair reroutes the nets it touched, and the router's first
+# passes with them.
+proc detailed_route_with_antennas {drc_report antenna_report} {
+  set_thread_count $::env(ROUTE_THREADS)
+  set_routing_layers -signal Metal1-Metal5
+  set route_options [list -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1]
+  detailed_route {*}$route_options
+  for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
+    global_connect
+    detailed_route {*}$route_options
+  }
+  check_antennas -report_file $antenna_report
+}
+
+# ECO REROUTE
+# Cell places and net connections are taken before an ECO's edits. Afterwards
+# every net whose pins changed or moved loses its wires, so that only those nets
+# are routed again.
+proc record_connections {} {
+  set places {}
+  set connections {}
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    dict set places $inst [$inst getLocation]
+  }
+  foreach net [$block getNets] {
+    dict set connections $net [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  }
+  return [list $places $connections]
+}
+
+proc unroute_changed_nets {record} {
+  lassign $record places connections
+  set touched 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set changed [expr {![dict exists $connections $net] ||
+      [dict get $connections $net] ne [lsort [lmap iterm [$net getITerms] {$iterm getId}]]}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {!$changed && (![dict exists $places $inst] || [dict get $places $inst] ne [$inst getLocation])} {
+        set changed 1
+      }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+  return $touched
+}
