@@ -18,7 +18,8 @@ proc detailed_route_with_antennas {drc_report antenna_report} {
 # ECO REROUTE
 # Cell places and net connections are taken before an ECO's edits. Afterwards
 # every net whose pins changed or moved loses its wires, so that only those nets
-# are routed again.
+# are routed again. With none touched the routed wires stand, which saves a full
+# pass of the detailed router.
 proc record_connections {} {
   set places {}
   set connections {}
@@ -51,4 +52,28 @@ proc unroute_changed_nets {record} {
     }
   }
   return $touched
+}
+
+proc reroute_touched_nets {record stage} {
+  set touched [unroute_changed_nets $record]
+  puts "ECO: $touched nets to route again"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_$stage.rpt
+  if {$touched} {
+    detailed_route_with_antennas $::env(REPORTS)/${stage}_drc.rpt $::env(REPORTS)/${stage}_antennas.txt
+  }
+}
+
+# HOLD ECO
+# The last repair of an ECO on the routed database, with the touched nets routed
+# again and the result checked.
+proc repair_hold_and_reroute {record stage} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  detailed_placement
+  global_connect
+  reroute_touched_nets $record $stage
+  global_connect
+  check_placement -verbose
+  check_supplies
+  report_design_area
 }

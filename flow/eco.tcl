@@ -20,23 +20,11 @@ global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
   -max_utilization $::env(MAX_UTILIZATION)
 
-# SETUP AND HOLD
+# SETUP
 set repair_options [list -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION) -skip_gate_cloning]
 repair_timing {*}$repair_options -repair_tns $::env(REPAIR_TNS)
 remove_rebuffer_chains $repair_options
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
-  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-detailed_placement
-global_connect
 
-# REROUTE
-puts "ECO: [unroute_changed_nets $record] nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco.rpt
-detailed_route_with_antennas $::env(REPORTS)/eco_drc.rpt $::env(REPORTS)/eco_antennas.txt
-
-# CHECKS
-global_connect
-check_placement -verbose
-check_supplies
-report_design_area
+# HOLD, REROUTE AND CHECKS
+repair_hold_and_reroute $record eco
 write_db $::env(OUT)

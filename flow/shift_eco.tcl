@@ -17,30 +17,11 @@ set_routing_layers -signal Metal2-Metal5
 read_corner_parasitics [file rootname $::env(IN)]
 report_stage shift_eco_before
 
-# HOLD
+# HOLD, REROUTE AND CHECKS
 # Shift setup has over 25 ns to spare at 40 ns, so only hold is repaired.
 set record [record_connections]
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
-  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-detailed_placement
-global_connect
-
-# REROUTE
-# With nothing to repair the routed database passes on unchanged, which saves a
-# full pass of the detailed router.
-set touched [unroute_changed_nets $record]
-puts "Shift ECO: $touched nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_shift_eco.rpt
-if {$touched} {
-  detailed_route_with_antennas $::env(REPORTS)/shift_eco_drc.rpt $::env(REPORTS)/shift_eco_antennas.txt
-}
-
-# CHECKS
-global_connect
-check_placement -verbose
-check_supplies
-report_design_area
+repair_hold_and_reroute $record shift_eco
 write_db $::env(OUT)
 
 # SHIFT TIMING AFTER THE ECO
