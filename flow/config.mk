@@ -104,8 +104,7 @@ export ANTENNA_MARGIN = 20
 export ANTENNA_ROUNDS = 3
 
 # ECO
-# The func ECO and the shift ECO after it repair hold with the tree's margin,
-# because the flow's final func hold read within 1 ps of sign-off's in release-1.
+# Release-1's final func hold read within 1 ps of sign-off's, so the ECOs keep the tree's margin.
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.05
 export SHIFT_SDC = constraints/shift.sdc
