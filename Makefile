@@ -159,13 +159,27 @@ ci:
 	$(MAKE) check-floorplan
 
 # SIGN-OFF
-# Every check runs even when an earlier one fails, and the target fails if any did.
-# The run writes its figures to runs/signoff.csv, which is committed with its results.
-signoff: views
+# A release run compares its figures with runs/signoff.csv, so a short run first
+# records them with the checks that give them. The complete run then applies the
+# release bars, with the own checks beside it except the performance report,
+# which reads its bench logs. Every check runs even when an earlier one fails,
+# and the target fails if any did. The clone report's reference build comes
+# first, because sign-off's faults check copies it.
+SIGNOFF_CORES ?= 10
+RECORD_CHECKS = design,bench,gatesim,size,placement,routing,power,slack,constrained,exceptions
+signoff: views clone-reference
+	@mkdir -p $(LOGS)
 	status=0; \
-	signoff run signoff/geneva_evm.toml --record --out build/signoff/geneva_evm || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	{ signoff run signoff/geneva_evm.toml --record --only $(RECORD_CHECKS) -j $(SIGNOFF_CORES) \
+	    --out build/signoff/record > $(LOGS)/signoff_record.log 2>&1; \
+	  signoff run signoff/geneva_evm.toml --release -j $(SIGNOFF_CORES) --out build/signoff/geneva_evm \
+	    > $(LOGS)/signoff.log 2>&1; } & run=$$!; \
+	for check in $(filter-out perf-report,$(OWN_CHECKS)); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory check-clock-tree CLOCK_ODB=$(BUILD)/9_final.odb || status=1; \
+	wait $$run || status=1; \
+	tail -n 3 $(LOGS)/signoff_record.log; \
+	grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF)" $(LOGS)/signoff.log; \
+	$(MAKE) --no-print-directory perf-report || status=1; \
 	exit $$status
 
 clean-flow:

@@ -18,7 +18,7 @@ PERF_COMMIT ?= $(shell git rev-parse --short HEAD)
 PERF_RECORD ?= build/perf_report.rst
 OWN_CHECKS = check-reset-x check-scan-shift check-clock-tree check-fanout clone-report check-views perf-report
 
-.PHONY: check-reset-x check-scan-shift check-clock-tree check-fanout clone-report check-views perf-report
+.PHONY: check-reset-x check-scan-shift check-clock-tree check-fanout clone-reference clone-report check-views perf-report
 
 check-reset-x: synth
 	checks/reset_x.sh $(RESET_NETLIST)
@@ -49,8 +49,10 @@ check-fanout:
 
 # Clone groups of the placed and routed design against a build with one copy per
 # group, which is placed in its own folder unless CLONE_REFERENCE names a database.
-clone-report:
-	$(if $(CLONE_REFERENCE),,$(MAKE) place BUILD=$(CLONE_BUILD) SYNTH_PARAMETERS=ONE_COPY=1)
+clone-reference:
+	$(MAKE) place BUILD=$(CLONE_BUILD) SYNTH_PARAMETERS=ONE_COPY=1
+
+clone-report: $(if $(CLONE_REFERENCE),,clone-reference)
 	@mkdir -p $(LOGS)
 	REFERENCE_ODB=$(or $(CLONE_REFERENCE),$(CLONE_BUILD)/6_place.odb) PLACED_ODB=$(CLONE_PLACED) FINAL_ODB=$(CLONE_FINAL) \
 	  $(OPENROAD) checks/clone_report.tcl > $(LOGS)/clone_report.log 2>&1; \

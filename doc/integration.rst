@@ -198,3 +198,14 @@ corners loaded gave the fast model the slow clock-to-output delays. The models
 start at the clock ports with no source latency, and leave out the ports'
 driving cells (no ``set_driving_cell``), whose delay the chip level adds with
 its own drivers.
+
+The models carry no on-chip variation, because ``write_timing_model`` leaves
+the block's derates out. Against the block's own derated timing, the slow
+model's setup, hold and clock-to-output arcs are short by up to 0.22 ns and
+the fast model's by up to 0.09 ns (release-1). The chip level must derate the
+models' arcs as it derates its own cells, or keep that margin. The models must
+also be timed with propagated clocks, since with ideal clocks the chip's timer
+takes the block's clock insertion off the clock-to-output arcs (2.2 ns early on
+the AXI4-Lite outputs). ``make check-views`` reads every view back with the
+kit in OpenROAD and holds each model's port arcs within 5 ps of the block's own
+timing of the same ports on the final database.

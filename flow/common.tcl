@@ -18,6 +18,10 @@ proc load_constraints {} {
   # Their setup belongs to the shift mode at 40 ns, which sign-off times on its
   # own, so the flow's repair leaves it alone.
   set_false_path -setup -from [get_ports {scan_en test_mode}]
+  load_wire_settings
+}
+
+proc load_wire_settings {} {
   source $::env(RC_FILE)
   scale_wire_rc $::env(RC_FILE)
   foreach corner {slow fast} {

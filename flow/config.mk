@@ -88,6 +88,7 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUFFER_DISTANCE = 200
 export CTS_BALANCE_TOLERANCE = 0.04
+export CTS_TRIM_BUFFERS = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
 # Half the clock-tree check's margin for an SRAM clock pin against its registers
 export CTS_SRAM_TOLERANCE = 0.05
 export CTS_SETUP_MARGIN = 0.05

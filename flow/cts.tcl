@@ -291,7 +291,54 @@ while {abs($core - $axi) >= max($::env(CTS_BALANCE_TOLERANCE), $step / 2) && $co
     set chain [expr {max(1, int(abs($core - $axi) / $step))}]
   }
 }
+
+# BALANCE TRIM
+# Legalization spreads the chain's buffers out, which made its tree 0.03 ns later.
+# So the balance is measured again after it. A chain still late loses its first
+# buffer, and the first buffer then takes the size that brings the trees nearest.
+# insert_buffer appends a number to each name, so the first buffer is found on
+# the port's net: an unmatched name would have remove_buffers strip every buffer.
+proc chain_lead {port} {
+  set core [mean_clock_arrival clk slow]
+  set axi [mean_clock_arrival axi_aclk slow]
+  puts [format "Mean arrival at slow after legalization: clk %.3f ns, axi_aclk %.3f ns" $core $axi]
+  return [expr {$port eq "clk" ? $axi - $core : $core - $axi}]
+}
+
+proc chain_first {port} {
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    if {[string match ${port}_balance_* [[$iterm getInst] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  fail "no balance buffer on the $port port"
+}
+
 detailed_placement
+estimate_parasitics -placement
+set lead [chain_lead $port]
+if {$lead < 0 && $count > 1} {
+  remove_buffers [chain_first $port]
+  incr count -1
+  detailed_placement
+  estimate_parasitics -placement
+  set lead [chain_lead $port]
+}
+if {$count > 0} {
+  set first [chain_first $port]
+  set best [list [expr {abs($lead)}] $::env(CTS_ROOT_BUFFER)]
+  foreach cell $::env(CTS_TRIM_BUFFERS) {
+    replace_cell $first $cell
+    estimate_parasitics -placement
+    set lead [chain_lead $port]
+    if {abs($lead) < [lindex $best 0]} {
+      set best [list [expr {abs($lead)}] $cell]
+    }
+  }
+  replace_cell $first [lindex $best 1]
+  puts [format "First balance buffer %s is %s, trees %.3f ns apart" $first [lindex $best 1] [lindex $best 0]]
+  detailed_placement
+}
 
 # TIMING REPAIR
 # Port budgets follow the tree, so the constraints are read again now that it is built.

@@ -9,10 +9,7 @@ set ::clock_tree_built 1
 # second mode (read_sdc -mode), but the reference-pin input delays of both
 # SDCs clash on the scan ports and the per-scene slack query then aborts.
 read_sdc $::env(SHIFT_SDC)
-source $::env(RC_FILE)
-scale_wire_rc $::env(RC_FILE)
-set_dont_use [get_lib_cells [concat $::env(DONT_USE) $::env(REPAIR_DONT_USE)]]
-set_routing_layers -signal Metal2-Metal5
+load_wire_settings
 
 read_corner_parasitics [file rootname $::env(IN)]
 report_stage shift_eco_before

@@ -90,3 +90,12 @@ area without the SRAMs.
      - 0
      - 0
      - 1,194,335
+   * - clock-1
+     - c9a539d (release-1 databases)
+     - analysis of the clock trees, tree stage against extraction
+     - not rebuilt
+     - not rebuilt
+     - not rebuilt
+     - not run
+     - not run
+     - not rebuilt
