@@ -37,7 +37,7 @@ HASH_cts = $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/sram_groups.tcl $(FLOW_DIR)/stage.tcl
 HASH_route = $(FLOW_DIR)/route.tcl $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
 HASH_eco = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
 HASH_shift_eco = $(FLOW_DIR)/shift_eco.tcl $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES) $(SHIFT_SDC)
-HASH_finish = $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/stream.py $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
+HASH_finish = $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/stream.py $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
 HASH_views = $(FLOW_DIR)/views.tcl $(FUNC_SDC) constraints/shift.sdc
 
 SECTION_synth = SYNTHESIS

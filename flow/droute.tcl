@@ -54,12 +54,32 @@ proc unroute_changed_nets {record} {
   return $touched
 }
 
+# Signal nets with two or more pins and no wire. The resizer drops the wires of
+# the nets that it edits itself, so a hold buffer's nets are among these and not
+# among the touched ones: a shift ECO of two buffers left four nets open when
+# only the touched nets decided whether the router ran.
+proc unrouted_nets {} {
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend unrouted $net
+    }
+  }
+  return $unrouted
+}
+
 proc reroute_touched_nets {record stage} {
   set touched [unroute_changed_nets $record]
-  puts "ECO: $touched nets to route again"
+  set unrouted [llength [unrouted_nets]]
+  puts "ECO: $touched nets to route again, $unrouted signal nets without wires"
   global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_$stage.rpt
-  if {$touched} {
+  if {$touched || $unrouted} {
     detailed_route_with_antennas $::env(REPORTS)/${stage}_drc.rpt $::env(REPORTS)/${stage}_antennas.txt
+  }
+  set open [unrouted_nets]
+  if {[llength $open]} {
+    fail "[llength $open] signal nets left without wires after the $stage reroute, first [[lindex $open 0] getName]"
   }
 }
 

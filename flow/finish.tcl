@@ -1,6 +1,11 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/stage.tcl
+source $::env(FLOW_DIR)/droute.tcl
 read_db $::env(IN)
+set open [unrouted_nets]
+if {[llength $open]} {
+  fail "[llength $open] signal nets without wires, first [[lindex $open 0] getName]"
+}
 set ::clock_tree_built 1
 load_constraints
 

@@ -89,21 +89,23 @@ database and the floorplan check, in about 15 to 20 minutes.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis, floorplan,
 scan, power grid, placement, clock tree, routing, the ECO on the routed
-database, fill and GDS (`make gds`), the hand-off views (`make views`), then
-the complete `signoff run` (which records its figures in `runs/signoff.csv`)
-and the own checks. It took about three hours and ten minutes in release-1, of
-which 80 minutes were the sign-off run and the own checks. Each
-stage restarts only when the content of its inputs or settings changed. The
-own checks are:
+database in mode func and then in mode shift, fill and GDS (`make gds`), and
+the hand-off views (`make views`). It then records the main figures in
+`runs/signoff.csv` with a short `signoff run --record --only ...`, runs the
+complete `signoff run --release` with the own checks beside it, and writes the
+performance report from the sign-off run's bench logs. Each stage restarts only
+when the content of its inputs or settings changed. The thread count is pinned
+(8, and 12 for detailed routing), so a run repeats exactly. The own checks are:
 
 | target | what it checks |
 |---|---|
 | `check-floorplan` | utilization, outline, aspect, macro channels and scan chains at placement |
 | `check-reset-x` | four-state simulation (Icarus) of the synthesized netlist: no control output unknown after reset |
 | `check-scan-shift` | a pattern shifted through all eight chains of the final netlist |
-| `check-clock-tree` | tree arrivals, skew and balance, and each SRAM clock pin against its registers |
+| `check-clock-tree` | tree arrivals and skew, the two trees within 0.10 ns of each other, and each SRAM clock pin within 0.10 ns of its registers, at both corners |
 | `check-fanout` | loads of every register on the routed database, at most 24 |
 | `clone-report` | each clone group's copies, loads and slack against a build with one copy per group |
+| `check-views` | the hand-off LEF and both Liberty models loaded with the kit in OpenROAD, the LEF's size and pins against the final database, and each model's port arcs within 5 ps of the block's own timing at that corner |
 | `perf-report` | frame time of every bench frame against T(N) and of the workload frame against 14,800 cycles, one result latency of at most 12 cycles over all runs on RTL and the final netlist, and the workload frame's power; writes `build/perf_report.rst` |
 
 Each is seen to fail on a deliberate fault (`tests/faults/`, run by sign-off's
