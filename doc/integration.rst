@@ -7,8 +7,10 @@ results to the statistics block on its east edge, and has the register port,
 clocks, resets and scan on its south edge. Its ports and registers are in the
 interface document, and its function and timing plan in the specification.
 
-Figures marked release-1 come from the final database of run release-1 (RTL
-9f6fe64, flow of c9a539d).
+Figures marked release-2 come from the final database of run release-2, the
+1.0 release (RTL 9f6fe64, flow of fc990e2 and 58d7232). The pin positions were
+read from the final database of release-1, and those of release-2 are the
+same.
 
 Pins
 ----
@@ -24,7 +26,7 @@ positions below can move within it in a later run.
    * - interface
      - pins
      - edge, layer, pitch
-     - release-1 position (um)
+     - position (um)
      - region
    * - ``s_axis_*``
      - 27
@@ -52,10 +54,10 @@ positions below can move within it in a later run.
      - x 594.72 to 672.48
      - x 30.08 to 672.64
 
-The pin placer split the AXI4-Lite port on the south edge. In release-1 the
-low group holds ``wdata[7]``, ``wdata[31:10]``, ``wstrb[3:2]``,
-``awaddr[1:0]``, ``araddr[1:0]``, ``bresp[0]`` and ``rresp[0]``, about 530 um
-west of the rest of the port.
+The pin placer split the AXI4-Lite port on the south edge. In runs release-1
+and release-2 the low group holds ``wdata[7]``, ``wdata[31:10]``,
+``wstrb[3:2]``, ``awaddr[1:0]``, ``araddr[1:0]``, ``bresp[0]`` and
+``rresp[0]``, about 530 um west of the rest of the port.
 
 Clocks
 ------
@@ -66,16 +68,16 @@ Clocks
    * - port
      - mode func
      - mode shift
-     - mean register arrival, release-1, slow / fast
+     - mean register arrival, release-2, slow / fast
    * - ``clk``
      - 115 MHz (8.696 ns)
      - 25 MHz scan clock
-     - 1.940 / 0.841 ns
+     - 1.939 / 0.855 ns
    * - ``axi_aclk``
      - 57.5 MHz, divided from ``clk`` by the clock controller, rising with
        every other rising edge of ``clk``
      - the same 25 MHz scan clock, in phase with ``clk``
-     - 2.374 / 1.067 ns
+     - 1.996 / 0.900 ns
 
 The two clocks are timed together inside the block as related clocks, and the
 block has no synchronizer between them. The Liberty models cannot show the
@@ -86,11 +88,9 @@ to the setup and hold uncertainty of every path between the two clocks. A
 larger skew needs the block to be timed again with the larger figure.
 
 The 100 ps assumes that the two trees inside the block also arrive together.
-In release-1, ``make check-clock-tree`` on the final database measured the
-``axi_aclk`` registers 0.434 ns after the ``clk`` registers at slow and
-0.226 ns after them at fast (0.092 ns at slow after the tree stage). Timing
-between the clocks passes with this skew, but it is an open item, to be
-brought within 0.10 ns at both corners.
+In release-2, ``make check-clock-tree`` on the final database measured the
+``axi_aclk`` registers 0.057 ns after the ``clk`` registers at slow and
+0.045 ns after them at fast, within the check's 0.10 ns.
 
 Resets
 ------
@@ -113,8 +113,9 @@ leaves free. The abstract blocks Metal1 to TopMetal1 from the south edge to
 y = 1,523.97 um, so only the north margin is open below TopMetal2.
 
 Of the chip's 3% (36 mV) static IR-drop limit per rail, the block keeps 2%
-(24 mV) and the chip grid above TopMetal1 gets 1%. In release-1 sign-off
-measured 0.67% (8.0 mV) inside the block at 73.5 mW on the workload frame.
+(24 mV) and the chip grid above TopMetal1 gets 1%. In release-2 sign-off
+measured 0.68% (8.2 mV) on VDD and 0.05% on VSS inside the block at 73.4 mW
+on the workload frame.
 
 Test
 ----
@@ -124,7 +125,8 @@ the scan clock. ``test_mode`` also bypasses the reset synchronizers. In mode
 func both test inputs must be 0. Every flop is on one of eight chains,
 ``scan_in[i]`` to ``scan_out[i]``, and no chain inverts. The lengths below were
 traced on the final netlist of release-1 (8,137 scan flops) with
-``checks/scan_chains.py``.
+``checks/scan_chains.py``, and release-2 shifts a pattern through the same
+chains of 106 to 1,148 flops (``make check-scan-shift``).
 
 .. list-table::
    :header-rows: 1
@@ -201,8 +203,8 @@ its own drivers.
 
 The models carry no on-chip variation, because ``write_timing_model`` leaves
 the block's derates out. Against the block's own derated timing, the slow
-model's setup, hold and clock-to-output arcs are short by up to 0.22 ns and
-the fast model's by up to 0.09 ns (release-1). The chip level must derate the
+model's setup, hold and clock-to-output arcs are short by up to 0.21 ns and
+the fast model's by up to 0.09 ns (release-2). The chip level must derate the
 models' arcs as it derates its own cells, or keep that margin. The models must
 also be timed with propagated clocks, since with ideal clocks the chip's timer
 takes the block's clock insertion off the clock-to-output arcs (2.2 ns early on

@@ -1,11 +1,11 @@
 clone-2: clone report on the release-2 database
 ===============================================
 
-``make clone-report`` ran inside ``make signoff`` of run release-2 (commit
-fc990e2, RTL 9f6fe64). It compared the placed database (``6_place.odb``) and
-the final database (``9_final.odb``) with a build of the same RTL at
-``ONE_COPY = 1``, which keeps one copy in every group and was taken through
-placement only (``build/one_copy``). Loads are counted through buffers,
+``make clone-report`` ran inside ``make signoff`` of run release-2 (flow of
+fc990e2 and 58d7232, RTL 9f6fe64). It compared the placed database
+(``6_place.odb``) and the final database (``9_final.odb``) with a build of the
+same RTL at ``ONE_COPY = 1``, which keeps one copy in every group and was
+taken through placement only (``build/one_copy``). Loads are counted through buffers,
 inverters and delay cells, without scan inputs and antenna diodes. Slack is
 the worst setup slack at the slow corner of the paths that start at the group,
 with placement parasitics for the placed databases and the slow-corner
@@ -23,7 +23,7 @@ gained it where one register fed a whole unit (``exponent`` 2.692 to
 3.646 ns, ``divider_product_digit`` 1.724 to 2.867 ns).
 
 The reference was not routed, so its figures are placement figures. The
-report's output::
+report's output on the final database of release-2::
 
     Group                    Database   Registers  Copies Most loads Least loads   Slack (ns)
     angle_label              reference          3                 33           1        2.750
@@ -46,13 +46,13 @@ report's output::
                              routed            64     2.0         24          16        2.639
     cosine                   reference         16                 35          32        2.901
                              placed            32     2.0         24          16        3.347
-                             routed            32     2.0         24          16        3.400
+                             routed            32     2.0         24          16        3.403
     decision_pilot           reference          1                 22          22        2.411
                              placed             2     2.0         17           5        2.442
                              routed             2     2.0         17           5        2.250
     divider_exponent         reference          5                 39          12        4.951
                              placed            45     9.0         22           2        5.243
-                             routed            45     9.0         22           2        4.805
+                             routed            45     9.0         22           2        4.806
     divider_multiplier       reference          1                 52          52        3.931
                              placed             3     3.0         17          15        3.938
                              routed             3     3.0         17          15        3.898
@@ -70,7 +70,7 @@ report's output::
                              routed            18     3.0         11           8        3.218
     equalize_done            reference          1                 52          52        6.712
                              placed             3     3.0         21          16        6.638
-                             routed             3     3.0         21          16        6.562
+                             routed             3     3.0         21          16        6.561
     equalize_real            reference          1                 33          33        6.415
                              placed             2     2.0         17          17        6.774
                              routed             2     2.0         17          17        6.728
@@ -82,19 +82,19 @@ report's output::
                              routed            60    12.0         19           2        3.646
     fft_enable               reference          1               3172        3172        2.381
                              placed           231   231.0         20          11        4.512
-                             routed           231   231.0         20          11        4.873
+                             routed           231   231.0         20          11        4.874
     fft_request              reference          1                  2           2        7.473
                              placed            12    12.0         20          19        6.683
-                             routed            12    12.0         20          19        6.665
+                             routed            12    12.0         20          19        6.666
     fft_restart              reference          1                 27          27        1.403
                              placed             2     2.0         20           7        1.298
                              routed             2     2.0         20           7        1.567
     fft_select               reference          9                156         102        1.226
                              placed            81     9.0         18           9        0.110
-                             routed            81     9.0         18           9        1.035
+                             routed            81     9.0         18           9        1.036
     fft_sign                 reference          4                 17          16        3.215
                              placed            16     4.0          6           4        3.971
-                             routed            16     4.0          6           4        3.918
+                             routed            16     4.0          6           4        3.917
     fft_stage2_i             reference         14                 31          17        2.396
                              placed            28     2.0         16           9        2.372
                              routed            28     2.0         16           9        2.428
@@ -106,7 +106,7 @@ report's output::
                              routed            34     2.0         15           7        2.223
     fft_stage4_q             reference         17                 26          14        2.220
                              placed            34     2.0         15           7        2.142
-                             routed            34     2.0         15           7        2.290
+                             routed            34     2.0         15           7        2.289
     fft_twiddle16            reference         36                 53          34        1.898
                              placed           144     4.0         15           8        2.143
                              routed           144     4.0         15           8        2.278
@@ -115,7 +115,7 @@ report's output::
                              routed            92     2.0         18          14        2.295
     frame_start              reference          1                 97          97        4.283
                              placed            14    14.0         22           2        4.441
-                             routed            14    14.0         22           2        4.071
+                             routed            14    14.0         22           2        4.070
     high_first               reference          1                 42          42        2.913
                              placed             3     3.0         16          13        2.965
                              routed             3     3.0         16          13        2.967
@@ -160,7 +160,7 @@ report's output::
                              routed             2     2.0         13          12        4.379
     sine                     reference         16                 35          32        2.279
                              placed            32     2.0         24          16        3.425
-                             routed            32     2.0         24          16        3.607
+                             routed            32     2.0         24          16        3.609
     slot_parity              reference          1                 64          64        3.745
                              placed             5     5.0         23           7        3.393
                              routed             5     5.0         23           7        3.289
@@ -172,16 +172,16 @@ report's output::
                              routed             3     3.0         16          14        6.554
     table_odd                reference          1                 53          53        6.570
                              placed             3     3.0         20          16        7.001
-                             routed             3     3.0         20          16        6.931
+                             routed             3     3.0         20          16        6.930
     table_step               reference          8                 96          13        3.647
                              placed           120    15.0         22           0        5.208
-                             routed           120    15.0         22           0        5.208
+                             routed           120    15.0         22           0        5.207
     track_take               reference          1                128         128        5.646
                              placed             8     8.0         16          16        6.288
                              routed             8     8.0         16          16        6.152
     tracker_exponent         reference          5                 71          38        2.060
                              placed            30     6.0         19           2        3.380
-                             routed            30     6.0         19           2        3.329
+                             routed            30     6.0         19           2        3.330
     window_address           reference          8                 39           4        4.233
                              placed            16     2.0         24           1        4.423
                              routed            16     2.0         24           1        4.644

@@ -2,7 +2,7 @@ Runs
 ====
 
 One row per run that decided something. Slacks are at the slow corner in mode
-func, before the clock tree with ideal clocks unless the stage says otherwise.
+func, before the clock tree with ideal clocks unless the row says otherwise.
 Hold before the tree is shown for reference only. Area is the standard-cell
 area without the SRAMs.
 
@@ -99,3 +99,12 @@ area without the SRAMs.
      - not run
      - not run
      - not rebuilt
+   * - release-2
+     - fc990e2, 58d7232 from the shift ECO on (RTL 9f6fe64)
+     - GDS and a complete sign-off run with the release bars, from a clean checkout
+     - func +0.247, shift +26.194 (sign-off)
+     - 0.00
+     - func +0.113 slow, +0.052 fast; shift +0.114 slow, +0.052 fast (sign-off)
+     - 0
+     - 0
+     - 1,187,600

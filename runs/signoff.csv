@@ -1,17 +1,21 @@
 name,figure,value
 geneva_evm,bench_frame_cycles,14528
 geneva_evm,bench_frame_end_ns,128962
+geneva_evm,bench_frame_idle_cycles,0
+geneva_evm,bench_frame_skip_signal,1
 geneva_evm,bench_frame_start_ns,2626.2
+geneva_evm,bench_frame_symbols,64
 geneva_evm,bench_result_latency,10
-geneva_evm,cell_area_um2,1.19433e+06
+geneva_evm,bench_results_checked,3328
+geneva_evm,cell_area_um2,1.1876e+06
 geneva_evm,core_area_um2,3.43575e+06
 geneva_evm,die_area_um2,3.51822e+06
 geneva_evm,excepted_endpoints,0
 geneva_evm,exceptions,4
-geneva_evm,hold_slack_ns,0.075284
+geneva_evm,hold_slack_ns,0.051516
 geneva_evm,period_ns,8.696
-geneva_evm,power_mw,73.5488
-geneva_evm,setup_slack_ns,0.309641
+geneva_evm,power_mw,73.3717
+geneva_evm,setup_slack_ns,0.247028
 geneva_evm,synth_cells,63035
 geneva_evm,timed_endpoints,49958
-geneva_evm,wire_length_um,3.39766e+06
+geneva_evm,wire_length_um,3.38745e+06

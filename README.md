@@ -7,75 +7,85 @@ it in a four-bank frame buffer, equalizes it twice with a training and then a
 frame-averaged channel estimate, tracks common phase and timing slope from the
 pilots, and hands one equalized symbol and error vector per used bin to the
 statistics block. It is hardened flat as `geneva_evm` on IHP SG13G2 at
-115 MHz, with seven kit SRAMs, and is not signed off yet: the complete
-sign-off run on the release database passes every check, and one own check
-still misses (see Status).
+115 MHz, with seven kit SRAMs, on a die of 2,292.48 x 1,534.68 um.
 
-![Routed layout, run release-1](runs/routed_c9a539d.png)
+Release 1.0 comes from run release-2 and is signed off: the complete
+`signoff run --release` on its build gave SIGNOFF PASS with nothing open, and
+every own check passed. The run record release-2 and the release notes give
+the details.
 
-The picture is the routed design of run release-1 (flow of c9a539d, Metal2 to
-TopMetal1): the four frame-buffer banks along the north and south edges, the
-coefficient and sums SRAMs stacked at the east end of the central band, the
-logic west of and between them, and the power grid over all of it.
+![Routed layout, run release-2](runs/routed_58d7232.png)
+
+The picture is the final database of run release-2 (Metal2 to TopMetal1): the
+four frame-buffer banks along the north and south edges, the coefficient and
+sums SRAMs stacked at the east end of the central band, the logic west of and
+between them, and the power grid over all of it.
 
 ## Targets
 
-Figures are from run release-1 (runs/release-1.rst): `make signoff` in a
-clean checkout, with the RTL frozen at 9f6fe64 and the flow files of commit
-c9a539d and every later commit, unless the row says otherwise.
+Figures are from run release-2: `make signoff` in a clean checkout of commit
+fc990e2, resumed at the shift ECO with the fix of commit 58d7232 (the run
+record says how), with the RTL frozen at 9f6fe64.
 
-| target | limit | measured | run |
+| target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup | 8.696 ns at the slow corner with 5% OCV | +0.310 ns worst slack over every mode and corner (sign-off), equal to the flow's final report | release-1 |
-| hold | no negative slack at any corner | +0.075 ns worst slack over every mode and corner (sign-off) | release-1 |
-| frame time, N = 64 | at most 14,800 cycles | 14,528 cycles | bench `workload` |
-| result latency | one fixed value, at most 12 cycles | 10 cycles in every result of every run | bench |
+| core clock, setup | 8.696 ns at the slow corner with 5% OCV | +0.247 ns worst slack over both modes and all corners | sign-off slack |
+| hold | no negative slack at any corner | +0.052 ns worst (fast corner, both modes) | sign-off slack |
+| setup and hold by mode | no negative slack in func or shift | func +0.247 / +0.052 ns, shift +26.081 / +0.052 ns (setup at slow, hold at fast) | sign-off slack |
+| frame time, N = 64 | at most 14,800 cycles | 14,528 cycles, and every other frame at its T(N) | bench, `make perf-report` |
+| result latency | one fixed value, at most 12 cycles | 10 cycles in all 108,270 results of 60 runs (RTL and final netlist) | bench, gatesim, `make perf-report` |
 | function | bit-exact with the reference model | 12 of 12 bench runs pass, on RTL and on both netlists | sign-off bench, gatesim |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% and 95%, 3 survivors (listed below) | sign-off mutants, release-1 |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.8% of branches | sign-off coverage, release-1 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30) and 95% (19 of 20), 3 survivors (listed below) | sign-off mutants |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.8% of branches | sign-off coverage |
 | starting utilization | 56% | 56.0% | floorplan check |
-| outline | near 1.5:1, fixed at RTL freeze, die at most 3,520,000 um2 | core 2,272.32 x 1,512.00 um (1.503), die 2,292.48 x 1,534.68 um (3,518,223 um2, sign-off) | floorplan check, release-1 |
-| cells | at most 1.5 times the locked planned size of 62,000, which replaces the requirements' estimate of 31,000 (specification, Cells by unit) | 63,035 standard cells synthesized, 74,185 placed with scan, tree, repair and diodes | sign-off size check, release-1 |
-| static IR drop | 3% per rail, 2% of it for the block | 0.67% (8.0 mV) at 73.5 mW on the workload frame | release-1 |
-| datapath fanout after routing | at most 24 loads | 24 at most, all 8,137 registers | `make check-fanout`, release-1 |
-| clone report | fanout and slack before and after | 54 groups, every copy within 24 loads (runs/clone-1.rst) | `make clone-report`, release-1 |
-| DRC, LVS, antennas | clean | no DRC violation (SRAM insides are the kit's), LVS clean, no antenna violation | release-1 |
-| SRAM clock pins against their registers | within 0.10 ns (own check) | bank 3 0.220 ns late at slow after routing; all within 0.085 ns at the tree | `make check-clock-tree`, release-1 |
+| outline | near 1.5:1, fixed at RTL freeze, die at most 3,520,000 um2 | core 2,272.32 x 1,512.00 um (1.503), die 2,292.48 x 1,534.68 um (3,518,223 um2) | sign-off placement and goals |
+| cells | at most 1.5 times the locked planned size of 62,000, which replaces the requirements' estimate of 31,000 (specification, Cells by unit) | 63,035 standard cells synthesized, 1,187,600 um2 of cells in the final layout | sign-off size |
+| power and static IR drop | 3% per rail, 2% of it for the block | 0.68% (8.2 mV) on VDD and 0.05% on VSS, at 73.4 mW on the workload frame | sign-off power, ir |
+| DRC, LVS, antennas, routing | clean | no DRC violation (590 rules; SRAM insides are the kit's), LVS clean over 74,052 nets, no antenna violation, no open | sign-off drc, lvs, antenna, routing |
+| datapath fanout after routing | at most 24 loads | 24 at most, all 8,137 registers | `make check-fanout` |
+| clone report | fanout and slack before and after | 54 groups, every copy within 24 loads (run record clone-2) | `make clone-report` |
+| SRAM clock pins against their registers | within 0.10 ns | +0.059 ns worst at slow, +0.024 ns at fast (bank 3 +0.043 and +0.011 ns) | `make check-clock-tree` |
+| balance of the two trees | within 0.10 ns | `axi_aclk` 0.057 ns after `clk` at slow, 0.045 ns at fast | `make check-clock-tree` |
+| hand-off views | read back as the chip level reads them | LEF size and pins equal the database, model arcs within 5 ps at both corners | `make check-views` |
+| scan, reset | every chain shifts, no unknown control output | 8 chains of 106 to 1,148 flops, none unknown after reset | `make check-scan-shift`, `check-reset-x` |
 
 ## Status
 
-Closed: the specification, interface, integration notes and review table; the
-bit-exact reference model and its cases; the whole RTL at full size, frozen at
-9f6fe64 with the outline fixed to it; the self-checking testbench with all
-twelve runs passing; mutants and coverage; constraints for both modes; the
-flow from a clean checkout to GDS and the hand-off views (`make signoff`); a
-complete sign-off run on that GDS; the own checks; CI.
+Closed: the specification, interface, integration notes, review table and
+release notes; the bit-exact reference model and its cases; the whole RTL at
+full size, frozen at 9f6fe64 with the outline fixed to it; the self-checking
+testbench with all twelve runs passing; mutants and coverage; constraints for
+both modes; the flow from a clean checkout to GDS and the hand-off views, with
+the ECO of both modes; the complete sign-off run with the release bars; every
+own check; CI. `signoff/pending` is empty.
 
-Open:
+Open, none of them a miss:
 
-- The own clock-tree check misses on the final database: the clock pin of
-  frame-buffer bank 3 arrives 0.220 ns after its capture registers at the slow
-  corner (limit 0.10 ns). Sign-off's clock, setup and hold checks pass with it.
-  `signoff/pending` lists it with its cause and fix.
-- After routing the `axi_aclk` tree arrives 0.43 ns later than the `clk` tree
-  at the slow corner, although the two were balanced within 0.1 ns at the tree
-  stage with placement estimates. Timing between the clocks passes, but the
-  skew uses up margin that the chip level's 100 ps port skew also needs.
 - Mutants that survive: the lane's clock-gate enable held at 1 (every draw),
   which changes power but no output, the reset of the register file's
   write-strobe register removed, a register always loaded before use, and the
   divider's restart condition held at 0 for its quotient bin alone. That bin
   reaches only the coefficient write address, and only in slots whose write is
   not valid, so it moves the write port's address pins while the port is
-  disabled. None of the three can be seen at the ports. Bit 16 of the lane's
-  I error difference held at 1 is caught by case `pilot_upset` in bench run
-  `fade`, and bit 31 of the equalized Q sum held at 1 in the rounding shifter
-  by case `low_level` in the same run.
+  disabled. None of the three can be seen at the ports.
+- The Liberty models carry no on-chip variation, so the chip level derates
+  them itself (integration notes, Views).
 - Any RTL change after the freeze needs a reason from a report, a review or a
   failing test, recorded with the change.
 
 The block is one flat level, so the timing that `signoff` reports is the flat
 timing of the block.
+
+## Hand-off views
+
+`make views` writes the views from the final database into `build/flow/views`:
+`geneva_evm.gds`, the abstract `geneva_evm.lef`, the timing models
+`geneva_evm_slow.lib` and `geneva_evm_fast.lib`, the final netlist
+`geneva_evm.v`, the parasitics `geneva_evm_slow.spef` and
+`geneva_evm_fast.spef` as sign-off timed them, and the constraints
+`geneva_evm_func.sdc` and `geneva_evm_shift.sdc`. The integration notes give
+each view's corner and how it is made. The specification, the interface
+document and the reference model are handed over as they stand here.
 
 ## Build and test
 
@@ -110,8 +120,10 @@ when the content of its inputs or settings changed. The thread count is pinned
 
 Each is seen to fail on a deliberate fault (`tests/faults/`, run by sign-off's
 faults check), except `perf-report`, which reads the sign-off run's own logs
-and was seen to fail on damaged copies of them. `model/generate_cases.py` writes the bench cases in
-`tests/cases/`, and `make picture` draws the routed layout.
+and was seen to fail on damaged copies of them. The flow's own check that no
+signal net is left without wires was seen to find the four open nets of
+release-2's first shift ECO. `model/generate_cases.py` writes the bench cases
+in `tests/cases/`, and `make picture` draws the routed layout.
 
 Tools the project needs: `signoff` (the project's sign-off command), Yosys
 with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3
@@ -128,7 +140,7 @@ missing.
 | `tests/cases/` | generated bench cases; `tests/faults/` deliberate faults for the own checks |
 | `constraints/` | SDC for modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
-| `checks/` | own checks (reset, scan shift, clock tree, fanout, clone report) |
+| `checks/` | own checks (reset, scan shift, clock tree, fanout, clone report, views, performance report) |
 | `signoff/` | sign-off configuration, locked limits, pending list |
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, release notes |
 | `runs/` | run table, run records and layout pictures |
