@@ -30,11 +30,12 @@ rm -f "$work/scan_shift_cells.vh"
 python3 checks/scan_shift_cells.py "$description" "$work/final.v" "$cell_models" "$work/scan_shift_cells.vh" \
   > "$work/cells.log" 2>&1
 status=$?
-if [ $status -ne 0 ]; then
+# Status 3: only the clock tracing disagrees with the description.
+if [ $status -ne 0 ] && [ $status -ne 3 ]; then
   grep '^SCAN-SHIFT FAIL' "$work/cells.log" || fail "description not read, see $work/cells.log"
   exit 1
 fi
-grep '^Described' "$work/cells.log"
+grep -E '^(Described|Traced)' "$work/cells.log"
 
 # SHIFT
 iverilog -g2012 -DFUNCTIONAL -I "$work" -o "$work/scan_shift.vvp" -s scan_shift_tb checks/scan_shift_tb.v $models \
@@ -44,5 +45,8 @@ timeout 1800 vvp -n "$work/scan_shift.vvp" > "$work/sim.log" 2>&1 || fail "simul
 grep '^Chain' "$work/sim.log"
 summary=$(grep -E '^SCAN-SHIFT (PASS|FAIL)' "$work/sim.log" | tail -1)
 [ -n "$summary" ] || fail "no result in $work/sim.log"
+if [ $status -eq 3 ] && [[ $summary == "SCAN-SHIFT PASS"* ]]; then
+  summary="SCAN-SHIFT FAIL: every cell shifts on its described clock, but flow/scan_chains.py traces some clocks otherwise (see Traced above)"
+fi
 echo "$summary, $description, $odb, $SECONDS s"
 [[ $summary == "SCAN-SHIFT PASS"* ]]

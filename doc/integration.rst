@@ -218,7 +218,12 @@ It simulates the netlist written from that database with the kit's models and
 loads every chain in parallel, once for each bit of the longest chain's
 position index, so that any two cells of a chain differ in at least one load.
 After each load it compares the Q of every listed cell with the file, and
-during each unload it compares every ``scan_out``.
+during each unload it compares every ``scan_out``. A last load of alternating
+bits is followed by four pulses of ``axi_aclk`` alone and then four of ``clk``
+alone. After each pulse a cell on the pulsed port must take its predecessor's
+bit (for position 1 the one at ``scan_in[i]``) and every other cell must keep
+its own, so a wrong clock field fails even where the clock tracing agrees
+with it.
 
 The BIST inputs of all seven SRAMs are tied inactive inside the block, in the
 SRAM wrappers, and each is driven by its own tie-low cell in the final

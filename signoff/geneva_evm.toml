@@ -129,6 +129,13 @@ command = "make check-scan-shift"
 says = "cell values differ from the description"
 
 [[fault]]
+name = "scan_description_clock_swapped"
+build = "python3 tests/faults/scan_description_clock_swapped.py"
+needs = ["build/flow/9_final.odb", "build/flow/views/geneva_evm_scan_chains.txt"]
+command = "make check-scan-shift"
+says = "values differ from the description's clocks"
+
+[[fault]]
 name = "pin_out_of_group"
 build = "openroad -no_init -no_splash -exit tests/faults/pin_out_of_group.tcl"
 needs = ["build/flow/5_global_place.odb"]

@@ -144,7 +144,7 @@ are:
 |---|---|
 | `check-floorplan` | utilization, outline, aspect, macro channels, pin groups (edge, layer, order, one track apart, `clk` beside `axi_aclk`) and scan chains (balance, one clock crossing, scan wire) at placement |
 | `check-reset-x` | four-state simulation (Icarus) of the synthesized netlist: no control output unknown after reset |
-| `check-scan-shift` | patterns loaded and unloaded through every chain of the final netlist, with every cell and scan output held to the scan chain description of `make views` |
+| `check-scan-shift` | patterns loaded and unloaded through every chain of the final netlist, with every cell and scan output held to the scan chain description of `make views`, then each clock port pulsed alone to check every cell's clock field |
 | `check-clock-tree` | tree arrivals and skew, the two trees within 0.10 ns of each other, and each SRAM clock pin within 0.10 ns of its registers, at both corners |
 | `check-fanout` | loads of every register on the routed database, at most 24 |
 | `clone-report` | each clone group's copies, loads and slack against a build with one copy per group |
