@@ -110,6 +110,11 @@ export CTS_BALANCE_TOLERANCE = 0.04
 export CTS_TRIM_BUFFERS = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
 # Half the clock-tree check's margin for an SRAM clock pin against its registers
 export CTS_SRAM_TOLERANCE = 0.05
+# An SRAM clock buffer drives the wire from its feeder's driver to the pin, so it
+# is the root buffer. Feeders are ranked with this delay in ns a mm of that wire,
+# as estimated at the tree stage for 350 to 500 um.
+export CTS_SRAM_BUFFER = sg13g2_buf_16
+export CTS_SRAM_WIRE_DELAY = 0.2
 export CTS_SETUP_MARGIN = 0.05
 # The SRAM inputs need up to 1.05 ns of hold, so hold repair may add many delay cells.
 export HOLD_MARGIN = 0.05
@@ -132,6 +137,13 @@ export ANTENNA_ROUNDS = 3
 # Release-1's final func hold read within 1 ps of sign-off's, so the ECOs keep the tree's margin.
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.05
+# SRAM clock pins more than this early against their registers at every corner
+# get up to ECO_SRAM_DELAYS buffers in their own clock chain. Read ports may stay
+# up to ECO_SRAM_EARLY early, within the clock-tree check's 0.10 ns.
+export ECO_SRAM_TOLERANCE = 0.05
+export ECO_SRAM_EARLY = 0.07
+export ECO_SRAM_DELAYS = 6
+export ECO_SRAM_DELAY_BUFFER = sg13g2_buf_2
 export SHIFT_SDC = constraints/shift.sdc
 
 # FINISH

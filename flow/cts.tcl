@@ -96,14 +96,22 @@ foreach net [$block getNets] {
 puts "Registers on trunk nets moved onto $trunk_leaves new leaves"
 
 # SRAM CLOCK PINS
-# Each pin gets a buffer of its own just outside the macro's halo, fed from a net
-# one level above the leaves. On a shared leaf, bank 3's pin hung on 1,100 um of
-# the leaf's routed wire and came out 0.22 ns after its registers, against 0.085 ns
-# estimated here. The feeder is the one whose arrival plus a leaf stage lies
-# nearest the mean of the registers, among the feeders with room that drive their
-# leaves or the leaves nearest the pin. Only feeders of the pin's own clock count,
-# because equivalence holds the macro to its clock even where its registers sit
-# behind a clock gate.
+# Each pin gets a buffer of its own that drives the pin alone. On record-3 the
+# buffers stood at the pins and hung on nets whose drivers lay 340 to 770 um
+# away: the router took those branches around the macros, and after routing the
+# pins came 0.08 to 0.14 ns later than estimated here, against 0.04 to 0.05 ns
+# where the driver lay within 170 um. So the buffer now stands beside its
+# feeder's driver and the long wire is a net of its own. A feeder is taken first
+# if an L-shaped path from its driver to the point outside the halo by the pin
+# crosses no macro. A feeder a stage earlier may feed the pin through a relay
+# beside its driver, with the pin's buffer halfway along the path, so that no
+# wire is much longer than a trunk's, since a single wire of 1.1 mm put the pin
+# 0.09 ns late at the fast corner while it was on time at the slow one.
+# Among the clear feeders with room, those whose driver's arrival, the leaf
+# stages and the wire come within the tolerance of the mean of the pin's
+# registers are tried shortest path first, and the rest follow by how near they
+# come. Only feeders of the pin's own clock count, because equivalence holds the
+# macro to its clock even where its registers sit behind a clock gate.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::find_timing_cmd 1
@@ -111,6 +119,37 @@ proc arrival_at {pin_name} {
   set pin [get_pins $pin_name]
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   return [expr {$path eq "NULL" ? 0.0 : [sta::time_sta_ui [$path arrival]]}]
+}
+
+# The latest rising arrival at a pin for each corner, as {corner ns}
+proc corner_arrivals {pin_name} {
+  set times {}
+  set paths [[lindex [[get_pins $pin_name] vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) } [$path tag] -> corner]} continue
+    set time [sta::time_sta_ui [$path arrival]]
+    if {![dict exists $times $corner] || $time > [dict get $times $corner]} {
+      dict set times $corner $time
+    }
+  }
+  $paths finish
+  return $times
+}
+
+# The pin's offset from the mean of its registers at each corner
+proc corner_offsets {pin_name registers} {
+  set sums {}
+  foreach inst $registers {
+    dict for {corner time} [corner_arrivals [$inst getName]/CLK] {
+      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+    }
+  }
+  set offsets {}
+  dict for {corner time} [corner_arrivals $pin_name] {
+    dict set offsets $corner [expr {$time - [dict get $sums $corner] / [llength $registers]}]
+  }
+  return $offsets
 }
 
 proc register_mean {registers} {
@@ -126,81 +165,127 @@ proc feeder_of {leaf} {
   return [$input getNet]
 }
 
-proc sink_arrival {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return [arrival_at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-  return 0.0
-}
-
 proc net_loads {net} {
   return [expr {[llength [$net getITerms]] - 1}]
 }
 
-set leaves {}
-foreach net [$block getNets] {
-  if {[string match clknet_leaf_* [$net getName]] || [string match trunk_leaf_net_* [$net getName]]} {
-    dict lappend leaves [clock_root $net] $net
+proc driver_output {net} {
+  set driver [$net getFirstOutput]
+  return "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+}
+
+# Which L-shaped path between two points is clear of every macro: 1 for the one
+# that leaves horizontally, 2 for the one that leaves vertically, 0 for neither
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+proc segment_clear {x0 y0 x1 y1} {
+  foreach box $::macro_boxes {
+    lassign $box xl yl xh yh
+    if {min($x0, $x1) < $xh && max($x0, $x1) > $xl && min($y0, $y1) < $yh && max($y0, $y1) > $yl} {
+      return 0
+    }
+  }
+  return 1
+}
+proc clear_path {x0 y0 x1 y1} {
+  if {[segment_clear $x0 $y0 $x1 $y0] && [segment_clear $x1 $y0 $x1 $y1]} {
+    return 1
+  }
+  if {[segment_clear $x0 $y0 $x0 $y1] && [segment_clear $x0 $y1 $x1 $y1]} {
+    return 2
+  }
+  return 0
+}
+
+# The point halfway along an L-shaped path
+proc halfway {x0 y0 x1 y1 path} {
+  set half [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 2}]
+  if {$path == 2} {
+    set first [expr {abs($y1 - $y0)}]
+    if {$half <= $first} {
+      return [list $x0 [expr {$y0 + ($y1 > $y0 ? $half : -$half)}]]
+    }
+    set rest [expr {$half - $first}]
+    return [list [expr {$x0 + ($x1 > $x0 ? $rest : -$rest)}] $y1]
+  }
+  set first [expr {abs($x1 - $x0)}]
+  if {$half <= $first} {
+    return [list [expr {$x0 + ($x1 > $x0 ? $half : -$half)}] $y0]
+  }
+  set rest [expr {$half - $first}]
+  return [list $x1 [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]]
+}
+
+# The tree's buffered nets by the top of their branch
+set tree_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+  if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  dict lappend tree_nets [clock_root $net] $net
+}
+
 set max_fanout $::env(CTS_CLUSTER_SIZE)
-set buffer_master [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
+set buffer_master [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
+set wire_delay $::env(CTS_SRAM_WIRE_DELAY)
 set halo [expr {round(($::env(MACRO_HALO) + 2.0) * $dbu)}]
-set ranking {}
+set all_choices {}
 set buffers {}
+set side_points {}
 foreach group $sram_groups index [lsearch -all $sram_groups *] {
   lassign $group clock_pin root registers
+  set name "[[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]"
   set mean [register_mean $registers]
   set pin_box [$clock_pin getBBox]
   set pin_x [$pin_box xCenter]
   set pin_y [$pin_box yCenter]
 
-  # Leaf stage of the registers, from their leaf buffer's input to their clock pin
-  set feeders {}
+  # Leaf stage of the registers, from their leaf buffer's input to their clock
+  # pin, on whichever tree they lie
   set stages {}
   foreach inst $registers {
     set leaf [clock_net_of $inst]
-    if {$leaf eq "NULL" || [clock_root $leaf] ne $root || [set feeder [feeder_of $leaf]] eq "NULL"} continue
-    lappend feeders $feeder
+    if {$leaf eq "NULL" || [feeder_of $leaf] eq "NULL"} continue
     lappend stages [expr {[arrival_at [$inst getName]/CLK] - [arrival_at [[[$leaf getFirstOutput] getInst] getName]/A]}]
   }
   set stage [expr {[llength $stages] ? [tcl::mathop::+ {*}$stages] / [llength $stages] : 0.0}]
-  if {[dict exists $leaves $root]} {
-    set near {}
-    foreach leaf [dict get $leaves $root] {
-      lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
-      lappend near [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $leaf]
-    }
-    foreach entry [lrange [lsort -integer -index 0 $near] 0 19] {
-      set feeder [feeder_of [lindex $entry 1]]
-      if {$feeder ne "NULL"} {
-        lappend feeders $feeder
-      }
-    }
-  }
-  set ranked {}
-  foreach feeder [lsort -unique $feeders] {
-    if {[clock_root $feeder] ne $root} continue
-    lappend ranked [list [expr {abs([sink_arrival $feeder] + $stage - $mean)}] $feeder]
-  }
-  if {![llength $ranked]} {
-    fail "no feeder net for [[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]"
-  }
-  lappend ranking [lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}]
 
-  # The buffer stands outside the macro side nearest the pin
+  # The point outside the halo on the macro side nearest the pin
   set macro_box [[$clock_pin getInst] getBBox]
   set sides [list \
     [list [expr {$pin_x - [$macro_box xMin]}] [expr {[$macro_box xMin] - $halo}] $pin_y] \
     [list [expr {[$macro_box xMax] - $pin_x}] [expr {[$macro_box xMax] + $halo}] $pin_y] \
     [list [expr {$pin_y - [$macro_box yMin]}] $pin_x [expr {[$macro_box yMin] - $halo}]] \
     [list [expr {[$macro_box yMax] - $pin_y}] $pin_x [expr {[$macro_box yMax] + $halo}]]]
-  lassign [lindex [lsort -integer -index 0 $sides] 0] distance x y
+  lassign [lindex [lsort -integer -index 0 $sides] 0] distance side_x side_y
+  lappend side_points [list $side_x $side_y]
+
+  set choices {}
+  if {[dict exists $tree_nets $root]} {
+    foreach feeder [dict get $tree_nets $root] {
+      if {[net_loads $feeder] >= $max_fanout} continue
+      lassign [[[$feeder getFirstOutput] getInst] getLocation] x y
+      set length [expr {(abs($x - $side_x) + abs($y - $side_y)) / double($dbu)}]
+      set path [clear_path $x $y $side_x $side_y]
+      foreach relays {0 1} {
+        set estimate [expr {[arrival_at [driver_output $feeder]] + (1 + $relays) * $stage + $wire_delay * $length / 1000.0}]
+        lappend choices [list $feeder $relays [expr {max($path, 1)}] [expr {$path == 0}] \
+          [expr {$length / (1 + $relays)}] [expr {$estimate - $mean}]]
+      }
+    }
+  }
+  if {![llength $choices]} {
+    fail "no feeder net for $name"
+  }
+  puts [format "SRAM clock %s: %d choices, %d with a clear path, registers' mean %.3f ns, leaf stage %.3f ns" \
+    $name [llength $choices] [llength [lsearch -all -index 3 $choices 0]] $mean $stage]
+  lappend all_choices $choices
+
   set buffer [odb::dbInst_create $block $buffer_master sram_clock_$index]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block sram_clock_net_$index]
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
@@ -208,26 +293,77 @@ foreach group $sram_groups index [lsearch -all $sram_groups *] {
   lappend buffers $buffer
 }
 
-# Every choice is made before the buffers are connected, because each connection
-# has the tree timed again. A pin that then arrives too far from its registers
-# moves to the next feeder in its ranking.
-set places [lrepeat [llength $sram_groups] -1]
-set best [lrepeat [llength $sram_groups] {}]
+# A choice puts the pin's buffer beside the feeder's driver, or a relay there and
+# the pin's buffer halfway to the pin.
+proc feed {index choice} {
+  lassign $choice feeder relays path
+  set block [ord::get_db_block]
+  set buffer [lindex $::buffers $index]
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  set relay [$block findInst sram_clock_relay_$index]
+  if {$relay ne "NULL"} {
+    set relay_net [[$relay findITerm X] getNet]
+    odb::dbInst_destroy $relay
+    odb::dbNet_destroy $relay_net
+  }
+  set driver [[$feeder getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  set x [expr {$x + [[$driver getMaster] getWidth]}]
+  if {$relays} {
+    set relay [odb::dbInst_create $block $::buffer_master sram_clock_relay_$index]
+    set relay_net [odb::dbNet_create $block sram_clock_relay_net_$index]
+    $relay_net setSigType CLOCK
+    $relay setLocation $x $y
+    $relay setPlacementStatus PLACED
+    [$relay findITerm A] connect $feeder
+    [$relay findITerm X] connect $relay_net
+    $input connect $relay_net
+    lassign [halfway $x $y {*}[lindex $::side_points $index] $path] x y
+  } else {
+    $input connect $feeder
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# The next choice for a pin: clear paths first; then those whose estimate,
+# corrected by what its kind (with or without a relay) measured last for this pin,
+# comes within the tolerance, shortest wire first; then the rest by how near
+# they come. Choices tried or without room drop out.
+proc next_choice {index} {
+  set ranked {}
+  foreach choice [lindex $::all_choices $index] number [lsearch -all [lindex $::all_choices $index] *] {
+    lassign $choice feeder relays path blocked wire error
+    if {$number in [lindex $::tried $index] || [net_loads $feeder] >= $::max_fanout} continue
+    set error [expr {abs($error + [dict get [lindex $::bias $index] $relays])}]
+    set near [expr {$error <= $::env(CTS_SRAM_TOLERANCE)}]
+    lappend ranked [list $blocked [expr {!$near}] [expr {$near ? $wire : $error}] $number]
+  }
+  if {![llength $ranked]} {
+    return -1
+  }
+  return [lindex [lsort -integer -index 0 [lsort -integer -index 1 [lsort -real -index 2 $ranked]]] 0 3]
+}
+
+# Every choice of a round is made before the buffers are timed, because each
+# connection has the tree timed again. A pin that then arrives too far from its
+# registers at either corner takes its next choice.
+set count [llength $sram_groups]
+set places [lrepeat $count -1]
+set tried [lrepeat $count {}]
+set bias [lrepeat $count {0 0.0 1 0.0}]
+set best [lrepeat $count {}]
 set misplaced [lsearch -all $places -1]
-for {set round 0} {$round < 6 && [llength $misplaced]} {incr round} {
+for {set round 0} {$round < 8 && [llength $misplaced]} {incr round} {
   foreach index $misplaced {
-    set input [[lindex $buffers $index] findITerm A]
-    set candidates [lindex $ranking $index]
-    set place [lindex $places $index]
-    for {set next [expr {$place + 1}]} {$next < [llength $candidates]} {incr next} {
-      if {[net_loads [lindex $candidates $next]] < $max_fanout} break
-    }
-    if {$next >= [llength $candidates]} continue
-    if {$place >= 0} {
-      $input disconnect
-    }
-    $input connect [lindex $candidates $next]
+    set next [next_choice $index]
+    if {$next < 0} continue
+    feed $index [lindex $all_choices $index $next]
     lset places $index $next
+    lset tried $index end+1 $next
   }
   estimate_parasitics -placement
   sta::find_timing_cmd 1
@@ -235,27 +371,33 @@ for {set round 0} {$round < 6 && [llength $misplaced]} {incr round} {
   foreach group $sram_groups index [lsearch -all $places *] {
     lassign $group clock_pin root registers
     set name "[[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]"
-    set offset [expr {[arrival_at $name] - [register_mean $registers]}]
-    set feeder [[[lindex $buffers $index] findITerm A] getNet]
-    puts [format "SRAM clock %s from %s, %+.3f ns from the mean of its registers" $name [$feeder getName] $offset]
-    if {![llength [lindex $best $index]] || abs($offset) < abs([lindex $best $index 0])} {
-      lset best $index [list $offset [lindex $places $index]]
+    set offsets [corner_offsets $name $registers]
+    set worst [tcl::mathfunc::max {*}[lmap offset [dict values $offsets] {expr {abs($offset)}}]]
+    lassign [lindex $all_choices $index [lindex $places $index]] feeder relays path blocked wire error
+    lset bias $index [dict replace [lindex $bias $index] $relays [expr {[dict get $offsets slow] - $error}]]
+    lassign [[lindex $buffers $index] getLocation] x y
+    puts [format "SRAM clock %s from %s with %d relays, %.0f um wires, buffer %.0f um from the pin, %s from the mean of its registers" \
+      $name [$feeder getName] $relays $wire \
+      [expr {(abs($x - [[$clock_pin getBBox] xCenter]) + abs($y - [[$clock_pin getBBox] yCenter])) / double($dbu)}] \
+      [join [lmap {corner offset} $offsets {format "%+.3f ns at %s" $offset $corner}] ", "]]
+    if {![llength [lindex $best $index]] || $worst < [lindex $best $index 0]} {
+      lset best $index [list $worst [lindex $places $index]]
     }
-    if {abs($offset) > $::env(CTS_SRAM_TOLERANCE)} {
+    if {$worst > $::env(CTS_SRAM_TOLERANCE)} {
       lappend misplaced $index
     }
   }
 }
 
-# A pin still outside the tolerance goes back to the best feeder it was tried on.
+# A pin still outside the tolerance goes back to the best choice it was tried on.
 foreach index $misplaced {
-  lassign [lindex $best $index] offset place
-  set feeder [lindex $ranking $index $place]
-  set input [[lindex $buffers $index] findITerm A]
-  if {$place == [lindex $places $index] || [net_loads $feeder] >= $max_fanout} continue
-  $input disconnect
-  $input connect $feeder
-  puts [format "SRAM clock buffer %s back on %s, %+.3f ns" [[lindex $buffers $index] getName] [$feeder getName] $offset]
+  lassign [lindex $best $index] worst place
+  set choice [lindex $all_choices $index $place]
+  if {$place == [lindex $places $index] || [net_loads [lindex $choice 0]] >= $max_fanout} continue
+  feed $index $choice
+  lset places $index $place
+  puts [format "SRAM clock buffer %s back on %s, %.3f ns off at worst" [[lindex $buffers $index] getName] \
+    [[lindex $choice 0] getName] $worst]
 }
 
 # TREE BALANCE

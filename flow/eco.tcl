@@ -16,6 +16,103 @@ report_stage eco_before
 set record [record_connections]
 global_route -start_incremental
 
+# SRAM CLOCK TRIM
+# After routing, the register trees' far branches come later than the tree
+# stage estimated (on record-4 the leaf buffers of one level-5 net that runs
+# round the two-port stack came 0.25 ns late), while an SRAM clock pin, which
+# hangs on a net of its own, comes out about as estimated. So a pin that arrives
+# early against its registers gets buffers in series, one at a time while the
+# worse corner improves. A read port may stay up to ECO_SRAM_EARLY ahead,
+# because its read path is the block's worst and an early clock gives it time,
+# while its write paths have nanoseconds to spare. The buffers go in at the
+# start of the pin's own chain, beside its feeder's driver. An edited net loses
+# its extracted wire, and there the wire is short, where at the pin's buffer
+# the lost 700 um read 0.07 ns too early. A late pin is left to the clock-tree
+# check.
+source $::env(FLOW_DIR)/sram_groups.tcl
+proc corner_arrivals {pin_name} {
+  set times {}
+  set paths [[lindex [[get_pins $pin_name] vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) } [$path tag] -> corner]} continue
+    set time [sta::time_sta_ui [$path arrival]]
+    if {![dict exists $times $corner] || $time > [dict get $times $corner]} {
+      dict set times $corner $time
+    }
+  }
+  $paths finish
+  return $times
+}
+
+proc sram_offsets {pin_name registers} {
+  sta::find_timing_cmd 1
+  set sums {}
+  foreach inst $registers {
+    dict for {corner time} [corner_arrivals [$inst getName]/CLK] {
+      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+    }
+  }
+  set offsets {}
+  dict for {corner time} [corner_arrivals $pin_name] {
+    dict set offsets $corner [expr {$time - [dict get $sums $corner] / [llength $registers]}]
+  }
+  return $offsets
+}
+
+proc worst_offset {offsets} {
+  return [tcl::mathfunc::max {*}[lmap offset [dict values $offsets] {expr {abs($offset)}}]]
+}
+
+proc offset_text {offsets} {
+  return [join [lmap {corner offset} $offsets {format "%+.3f ns at %s" $offset $corner}] ", "]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set trimmed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach port {A B} {
+    set clock_pin [$inst findITerm ${port}_CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set name "[$inst getName]/${port}_CLK"
+    lassign [sram_registers $inst $port] kind registers
+    set allowed [expr {$kind eq "capture" ? $::env(ECO_SRAM_EARLY) : $::env(ECO_SRAM_TOLERANCE)}]
+    set buffer [[[$clock_pin getNet] getFirstOutput] getInst]
+    set feed [[[$buffer findITerm A] getNet] getFirstOutput]
+    if {$feed ne "NULL" && [string match sram_clock_relay_* [[$feed getInst] getName]]} {
+      set buffer [$feed getInst]
+    }
+    set offsets [sram_offsets $name $registers]
+    puts "SRAM clock $name: [offset_text $offsets] from the mean of its registers"
+    lassign [$buffer getLocation] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    for {set count 0} {$count < $::env(ECO_SRAM_DELAYS)} {incr count} {
+      set worst [worst_offset $offsets]
+      if {[tcl::mathfunc::max {*}[dict values $offsets]] >= -$allowed} break
+      set input [[$buffer findITerm A] getNet]
+      insert_buffer -buffer_cell $::env(ECO_SRAM_DELAY_BUFFER) -net [$input getName] \
+        -load_pins [get_pins [$buffer getName]/A] -location $location \
+        -buffer_name [$buffer getName]_delay -net_name [$buffer getName]_delay_net
+      set added [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+      if {![string match [$buffer getName]_delay* [$added getName]]} {
+        fail "no delay buffer found at [$buffer getName]/A"
+      }
+      set trial [sram_offsets $name $registers]
+      if {[worst_offset $trial] >= $worst} {
+        remove_buffers [$added getName]
+        set offsets [sram_offsets $name $registers]
+        break
+      }
+      set offsets $trial
+      incr trimmed
+      puts "SRAM clock $name: [$added getName] added, [offset_text $offsets]"
+    }
+  }
+}
+puts "SRAM clock trim: $trimmed buffers added"
+
 # DESIGN RULES
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
   -max_utilization $::env(MAX_UTILIZATION)
