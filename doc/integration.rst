@@ -8,9 +8,9 @@ clocks, resets and scan on its south edge. Its ports and registers are in the
 interface document, and its function and timing plan in the specification.
 
 These notes describe release 1.1, whose pins and scan chains differ from 1.0.
-Figures marked record-3 come from the final database of run record-3 (commit
-2aaed03), the build recorded for 1.1, and figures marked release-2 from the
-1.0 release (RTL 9f6fe64, flow of fc990e2 and 58d7232).
+Figures marked record-4 come from the final database of run record-4 (flow
+of commit 7c52efc), the build recorded for 1.1, and figures marked release-2
+from the 1.0 release (RTL 9f6fe64, flow of fc990e2 and 58d7232).
 
 Pins
 ----
@@ -66,16 +66,16 @@ Clocks
    * - port
      - mode func
      - mode shift
-     - mean register arrival, record-3, slow / fast
+     - mean register arrival, record-4, slow / fast
    * - ``clk``
      - 115 MHz (8.696 ns)
      - 25 MHz scan clock
-     - 1.913 / 0.841 ns
+     - 1.924 / 0.844 ns
    * - ``axi_aclk``
      - 57.5 MHz, divided from ``clk`` by the clock controller, rising with
        every other rising edge of ``clk``
      - the same 25 MHz scan clock, in phase with ``clk``
-     - 1.975 / 0.889 ns
+     - 1.979 / 0.889 ns
 
 The two clocks are timed together inside the block as related clocks, and the
 block has no synchronizer between them. The Liberty models cannot show the
@@ -88,9 +88,9 @@ two clocks, in mode shift too, where chain 0 crosses from ``axi_aclk`` to
 figure.
 
 The 100 ps assumes that the two trees inside the block also arrive together.
-In record-3, ``make check-clock-tree`` on the final database measured the
-``axi_aclk`` registers 0.061 ns after the ``clk`` registers at slow and
-0.048 ns after them at fast, within the check's 0.10 ns (release-2: 0.057 and
+In record-4, ``make check-clock-tree`` on the final database measured the
+``axi_aclk`` registers 0.056 ns after the ``clk`` registers at slow and
+0.045 ns after them at fast, within the check's 0.10 ns (release-2: 0.057 and
 0.045 ns).
 
 Resets

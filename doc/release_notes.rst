@@ -28,22 +28,25 @@ flow in three places that a chip team depends on.
 * Sign-off. ``make signoff`` runs the complete release run alone, which
   compares its figures with the committed ``runs/signoff.csv``. ``make record``
   writes that file after a change that moves the figures.
+* SRAM clocks. Each SRAM clock buffer stands beside its feeder in the tree and
+  drives its pin on a net of its own, and the func ECO adds buffers to a pin
+  that still arrives early against its registers on the extracted database.
+  In the first 1.1 build two pins hung on tree nets that the router took round
+  the two-port stack, and came 0.150 and 0.105 ns after their registers.
+* Scan check. ``check-scan-shift`` also pulses each clock port alone and holds
+  every cell to the clock that the chain description gives it.
 
 Status
 ~~~~~~
 
-Release 1.1 is not released yet. Run record-3 built commit 2aaed03 from a clean
-checkout and ran the complete sign-off with ``--record``. When these notes
-were written, 28 of its checks had passed and none had failed, DRC among them,
-and the faults check and the record were still running.
-The lock was not compared, because that clone lay outside the project's
-folder. One own check misses: ``check-clock-tree`` on the final
-database finds two SRAM clock pins more than 0.10 ns from their registers at
-the slow corner (the write clock of the coefficient SRAM +0.150 ns, the read
-clock of the upper sums SRAM +0.105 ns), where the tree stage had them within
-0.056 ns. The routed database before the ECO reads the same, so the tree
-stage's estimate of those branches is off. The release run from a clean checkout of the release commit
-(release-3) waits for that fix.
+Release 1.1 is not released yet. Its flow is that of commit 7c52efc. Run
+record-4 built it, resumed at the clock tree from record-3's placement, whose
+stage inputs are the same, and ``make record`` on that build wrote the
+committed ``runs/signoff.csv`` (ten checks passed). Every own check passed on
+record-4, ``check-clock-tree`` among them, which had missed on record-3. The
+release run (release-3), ``make signoff`` from a clean checkout of the release
+commit with an empty build folder, has not been run, so the complete sign-off
+with its faults check and the lock has not been run on this flow.
 
 Figures, 1.0 against the 1.1 candidate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -53,41 +56,44 @@ Figures, 1.0 against the 1.1 candidate
 
    * - figure
      - 1.0, release-2
-     - 1.1 candidate, record-3
+     - 1.1 candidate, record-4
    * - setup, worst slack, slow corner, mode func
      - +0.247 ns (sign-off)
-     - +0.148 ns (``make worst-path``)
+     - +0.119 ns (sign-off slack, record run)
    * - hold, worst slack, fast corner, both modes
      - +0.052 ns (sign-off)
-     - +0.048 ns (``make worst-path``)
+     - +0.050 ns (sign-off slack, record run)
    * - setup, mode shift
      - +26.081 ns
-     - +25.765 ns (``make worst-path``)
-   * - static IR drop on VDD
-     - 0.68% (8.2 mV)
-     - 0.73% (8.7 mV) (sign-off ir)
+     - +25.855 ns (shift ECO's report)
+   * - power, workload frame
+     - 73.4 mW
+     - 73.0 mW
    * - standard-cell area in the final layout
      - 1,187,600 um2
-     - 1,185,680 um2
+     - 1,185,330 um2
    * - shift cycles a load
      - 1,148
      - 1,018
    * - scan wire on the final database
      - 263.1 mm (repeat-2)
-     - 205.4 mm
+     - 205.4 mm (record-3, same placement)
    * - pin positions
      - chosen by the pin placer, register port split
      - fixed, four groups
-   * - SRAM clock pins against their registers, slow
-     - +0.059 ns worst
-     - +0.150 ns worst, over the 0.10 ns limit
+   * - SRAM clock pins against their registers, slow / fast
+     - +0.059 / +0.024 ns worst
+     - +0.063 / -0.037 ns worst
    * - trees apart, slow and fast
      - 0.057 and 0.045 ns
-     - 0.061 and 0.048 ns
+     - 0.056 and 0.045 ns
 
 The worst path in both releases is a read of bank 1. Its capture registers
 moved further from the bank's pins in 1.1, which cost 0.19 ns of wire on the
-worst bit (run record record-3).
+worst bit (run record record-3). In record-4 some of those registers also
+clock up to 0.35 ns after the tree's mean, behind a tree net that the router
+took round the two-port stack, and bank 1's clock pin is held within 0.05 ns
+of them (run record record-4).
 
 Release 1.0
 -----------

@@ -135,3 +135,21 @@ area without the SRAMs.
      - 0
      - 0 (router and sign-off DRC)
      - 1,185,680
+   * - record-4, first ECO
+     - 7c52efc's tree stage, trim at the SRAM clock buffer
+     - GDS, stopped after the final stage
+     - +0.005 (flow's final report)
+     - 0.00
+     - +0.088 slow, +0.050 fast
+     - 0
+     - 0 (router)
+     - not recorded
+   * - record-4
+     - 7c52efc (resumed at the clock tree from record-3's placement)
+     - GDS, views, own checks and ``make record``
+     - +0.119 (sign-off slack, record run)
+     - 0.00
+     - +0.050 (sign-off slack, record run)
+     - 0
+     - 0 (router); sign-off DRC not run
+     - 1,185,330

@@ -13,9 +13,12 @@ Release 1.0 (commit a570cfd) comes from run release-2 and is signed off: the
 complete `signoff run --release` on its build gave SIGNOFF PASS with nothing
 open, and every own check passed. Main now holds release 1.1's changes (fixed
 pin positions, balanced scan chains with a chain description, the release run
-against the committed record), built and recorded in run record-3. Release 1.1
-is not released yet, because one own check misses on record-3 (Status, below).
-The run records release-2 and record-3 and the release notes give the details.
+against the committed record, SRAM clock pins fed on nets of their own and
+trimmed on the routed database), built in runs record-3 and record-4 and
+recorded from record-4. Release 1.1 is not released yet: its release run
+(release-3) from a clean checkout has not been run (Status, below). The run
+records release-2, record-3 and record-4 and the release notes give the
+details.
 
 ![Routed layout, run release-2](runs/routed_58d7232.png)
 
@@ -29,8 +32,9 @@ between them, and the power grid over all of it.
 Figures are release 1.0's, from run release-2: `make signoff` in a clean
 checkout of commit fc990e2, resumed at the shift ECO with the fix of commit
 58d7232 (the run record says how), with the RTL frozen at 9f6fe64. The 1.1
-candidate's figures (run record-3, setup +0.148 ns, hold +0.048 ns, 1,018
-shift cycles a load) are in its run record and the release notes.
+candidate's figures (run record-4, sign-off setup +0.119 ns, hold +0.050 ns,
+SRAM clock pins within 0.063 ns of their registers, 1,018 shift cycles a load)
+are in its run record and the release notes.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -52,7 +56,7 @@ shift cycles a load) are in its run record and the release notes.
 | SRAM clock pins against their registers | within 0.10 ns | +0.059 ns worst at slow, +0.024 ns at fast (bank 3 +0.043 and +0.011 ns) | `make check-clock-tree` |
 | balance of the two trees | within 0.10 ns | `axi_aclk` 0.057 ns after `clk` at slow, 0.045 ns at fast | `make check-clock-tree` |
 | hand-off views | read back as the chip level reads them | LEF size and pins equal the database, model arcs within 5 ps at both corners | `make check-views` |
-| scan, reset | every chain shifts, no unknown control output | 8 chains of 106 to 1,148 flops, none unknown after reset (record-3: 1,017 to 1,018 flops, every cell as described) | `make check-scan-shift`, `check-reset-x` |
+| scan, reset | every chain shifts, no unknown control output | 8 chains of 106 to 1,148 flops, none unknown after reset (record-4: 1,017 to 1,018 flops, every cell and its clock as described) | `make check-scan-shift`, `check-reset-x` |
 
 ## Status
 
@@ -64,27 +68,32 @@ both modes; the flow from a clean checkout to GDS and the hand-off views, with
 the ECO of both modes; release 1.0 with the complete sign-off run and its
 release bars; CI. `signoff/pending` is empty.
 
-Release 1.1, run record-3 (commit 2aaed03, with the views and checks of
-3791001): the fixed pin plan and the balanced chains are built, and the
-complete sign-off run with `--record` had passed 28 checks with no failure
-(DRC among them) when this status was written, with the faults check and the
-record still running, so its verdict is not known yet. Every
-own check passed except one listed miss:
-
-- `check-clock-tree` on record-3's final database: at the slow corner the
-  coefficient SRAM's write clock pin is 0.150 ns and the upper sums SRAM's
-  read clock pin 0.105 ns later than their registers, against 0.10 ns. The
-  tree stage had them at +0.056 and +0.050 ns, and the routed database
-  before the ECO already at +0.154 and +0.104 ns, so the tree stage's
-  estimate of those branches is off. The cause is not found yet. The fast corner passes. Release 1.1
-  waits for the fix and for its release run (release-3) from a clean checkout.
+Release 1.1, run record-4 (flow of commit 7c52efc, resumed at the clock tree
+from record-3's placement): the SRAM clock fix is built, and record-3's listed
+miss is closed. On the final database `check-clock-tree` holds every SRAM
+clock pin within 0.063 ns of its registers at slow and 0.037 ns at fast, and
+the trees 0.056 and 0.045 ns apart. `make record` on that build passed its
+ten checks (sign-off setup +0.119 ns, hold +0.050 ns), and its
+`runs/signoff.csv` is committed. Every own check passed on record-4
+(`check-floorplan` on record-3's identical placement). The faults check and
+the rest of the complete sign-off run were not run on record-4. Release 1.1
+waits for its release run (release-3), `make signoff` from a clean checkout of
+the release commit with an empty build folder.
 
 Open, none of them a miss:
 
-- Setup in record-3 is +0.148 ns against +0.247 ns in 1.0. The worst path in
+- Setup in record-4 is +0.119 ns against +0.247 ns in 1.0. The worst path in
   both is a read of bank 1, whose capture registers sit 319 um (1.0) and
   381 um (1.1) from the bank's pins on average, where the plan wants about
-  100 um (run record record-3).
+  100 um (run record record-3). After routing, one level-5 net of the `clk`
+  tree that runs round the two-port stack delivers its leaf buffers 0.2 ns late,
+  so some of bank 1's and the coefficient SRAM's registers clock up to
+  0.35 ns after the tree's mean (run record record-4). The ECO trims the SRAM
+  pins to them, but the tree itself is not mended.
+- The duplicates tool pairs the per-corner arrival procedures of
+  `flow/eco.tcl` with those of `flow/cts.tcl`, besides the pairs listed in
+  1.0. They were left so as not to change the tree stage behind record-4's
+  figures.
 - Mutants that survive: the lane's clock-gate enable held at 1 (every draw),
   which changes power but no output, the reset of the register file's
   write-strobe register removed, a register always loaded before use, and the
