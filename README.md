@@ -91,9 +91,10 @@ Open, none of them a miss:
   0.35 ns after the tree's mean (run record record-4). The ECO trims the SRAM
   pins to them, but the tree itself is not mended.
 - The duplicates tool pairs the per-corner arrival procedures of
-  `flow/eco.tcl` with those of `flow/cts.tcl`, besides the pairs listed in
-  1.0. They were left so as not to change the tree stage behind record-4's
-  figures.
+  `flow/eco.tcl` with those of `flow/cts.tcl`. They were left so as not to
+  change the tree stage behind record-4's figures.
+- `check-scan-shift` checks its last load (alternating bits) cell by cell and
+  at `scan_out` during the single-clock pulses, but does not unload it.
 - Mutants that survive: the lane's clock-gate enable held at 1 (every draw),
   which changes power but no output, the reset of the register file's
   write-strobe register removed, a register always loaded before use, and the
