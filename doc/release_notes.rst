@@ -46,7 +46,8 @@ committed ``runs/signoff.csv`` (ten checks passed). Every own check passed on
 record-4, ``check-clock-tree`` among them, which had missed on record-3. The
 release run (release-3), ``make signoff`` from a clean checkout of the release
 commit with an empty build folder, has not been run, so the complete sign-off
-with its faults check and the lock has not been run on this flow.
+has not been run on this flow. Its faults check alone passed on record-4's
+build (10 of 10).
 
 Figures, 1.0 against the 1.1 candidate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

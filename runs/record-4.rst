@@ -324,9 +324,12 @@ Own checks on record-4:
 What was not run
 ----------------
 
-- The complete sign-off run, with its faults check (which now includes
-  ``scan_description_clock_swapped``) and the lock, on this flow. The fault
-  was seen to fail by hand on a copy of record-3's description.
+- The complete sign-off run on this flow (lock, DRC, LVS, the other checks
+  outside the record). Its faults check alone ran on record-4's build
+  (``signoff run --only faults``, 1,147 s) and passed 10 of 10, among them the
+  new ``scan_description_clock_swapped``::
+
+      PASS  faults       10 of 10 items passed, 1147 s
 - The release run (release-3), ``make signoff`` from a clean checkout of the
   release commit with an empty build folder.
 - A clean build from synthesis: record-4 reused record-3's databases up to

@@ -75,8 +75,10 @@ clock pin within 0.063 ns of its registers at slow and 0.037 ns at fast, and
 the trees 0.056 and 0.045 ns apart. `make record` on that build passed its
 ten checks (sign-off setup +0.119 ns, hold +0.050 ns), and its
 `runs/signoff.csv` is committed. Every own check passed on record-4
-(`check-floorplan` on record-3's identical placement). The faults check and
-the rest of the complete sign-off run were not run on record-4. Release 1.1
+(`check-floorplan` on record-3's identical placement), and sign-off's faults
+check on that build passed 10 of 10, the new fault of the scan check's clock
+field among them. The rest of the complete sign-off run (lock, DRC, LVS and
+the checks outside the record) was not run on record-4. Release 1.1
 waits for its release run (release-3), `make signoff` from a clean checkout of
 the release commit with an empty build folder.
 
