@@ -46,8 +46,9 @@ committed ``runs/signoff.csv`` (ten checks passed). Every own check passed on
 record-4, ``check-clock-tree`` among them, which had missed on record-3. The
 release run (release-3), ``make signoff`` from a clean checkout of the release
 commit with an empty build folder, has not been run, so the complete sign-off
-has not been run on this flow. Its faults check alone passed on record-4's
-build (10 of 10).
+has not been run on this flow in one piece. On record-4's build its faults
+check passed 10 of 10 and fourteen more of its checks passed, LVS among them.
+Sign-off DRC, the lock and the goals were not judged there.
 
 Figures, 1.0 against the 1.1 candidate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -70,6 +71,9 @@ Figures, 1.0 against the 1.1 candidate
    * - power, workload frame
      - 73.4 mW
      - 73.0 mW
+   * - static IR drop on VDD
+     - 0.68% (8.2 mV)
+     - 0.71% (8.6 mV)
    * - standard-cell area in the final layout
      - 1,187,600 um2
      - 1,185,330 um2

@@ -324,12 +324,21 @@ Own checks on record-4:
 What was not run
 ----------------
 
-- The complete sign-off run on this flow (lock, DRC, LVS, the other checks
-  outside the record). Its faults check alone ran on record-4's build
-  (``signoff run --only faults``, 1,147 s) and passed 10 of 10, among them the
-  new ``scan_description_clock_swapped``::
+- The complete sign-off run on this flow in one piece. Its checks ran on
+  record-4's build in three parts instead: the record's ten, then the faults
+  check (``signoff run --only faults``, 10 of 10, among them the new
+  ``scan_description_clock_swapped``), then fifteen more::
 
       PASS  faults       10 of 10 items passed, 1147 s
+      PASS  structure, grid, antenna, crossings, equiv, macros, parasitics,
+            electrical, corners, clocks, sdc, ir, lvs, rtl (14 checks)
+      ERROR goals        1 of 4 items passed, 0 s
+
+  ``goals`` could not be judged there, because its figures come from checks
+  outside that part (``this run measured no figure bench_frame_cycles``), so it
+  counts as not passed. Static IR drop read 0.71% (8.6 mV) on VDD. Sign-off
+  DRC, ``lock`` (the clone lay outside the project's folder), ``coverage``,
+  ``mutants``, ``frozen``, ``rebuilt`` and ``levels`` were not run on record-4.
 - The release run (release-3), ``make signoff`` from a clean checkout of the
   release commit with an empty build folder.
 - A clean build from synthesis: record-4 reused record-3's databases up to

@@ -77,8 +77,9 @@ ten checks (sign-off setup +0.119 ns, hold +0.050 ns), and its
 `runs/signoff.csv` is committed. Every own check passed on record-4
 (`check-floorplan` on record-3's identical placement), and sign-off's faults
 check on that build passed 10 of 10, the new fault of the scan check's clock
-field among them. The rest of the complete sign-off run (lock, DRC, LVS and
-the checks outside the record) was not run on record-4. Release 1.1
+field among them. Fourteen more sign-off checks passed on it (LVS, IR drop,
+clocks, equivalence and the rest, run record record-4); sign-off DRC, `lock`
+and `goals` were not judged on record-4. Release 1.1
 waits for its release run (release-3), `make signoff` from a clean checkout of
 the release commit with an empty build folder.
 
