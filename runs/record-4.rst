@@ -52,7 +52,7 @@ nearest first among those estimated within 0.05 ns of the registers, with the
 estimate corrected by what each kind measured for that pin, and a pin counts
 as placed only when both corners are within 0.05 ns.
 
-Two trials on the way showed why both corners count. With single wires only,
+A trial on the way showed why both corners count. With single wires only,
 the coefficient SRAM and bank 1 ended on nets 0.97 to 1.38 mm away. They were
 on time at the slow corner but up to 0.089 ns late at the fast one, since the
 wire's share of the delay grows as the cells get faster.
