@@ -7,10 +7,10 @@ results to the statistics block on its east edge, and has the register port,
 clocks, resets and scan on its south edge. Its ports and registers are in the
 interface document, and its function and timing plan in the specification.
 
-These notes describe release 1.1, whose pins and scan chains differ from 1.0.
-Figures marked record-4 come from the final database of run record-4 (flow
-of commit 7c52efc), the build recorded for 1.1, and figures marked release-2
-from the 1.0 release (RTL 9f6fe64, flow of fc990e2 and 58d7232).
+These notes describe release 1.1 (commit ab96a1c), whose pins and scan
+chains differ from 1.0. Figures marked release-3 come from the final database
+of run release-3, the release run of 1.1, and figures marked release-2 from
+the 1.0 release (RTL 9f6fe64, flow of fc990e2 and 58d7232).
 
 Pins
 ----
@@ -21,7 +21,8 @@ between runs. Pins sit on the die edge, 0.72 um deep and as wide as the
 layer's minimum width, one routing track apart. ``axi_aclk`` and ``clk`` have
 a free track on either side, because the clock tree routes their nets at
 double spacing, so they are 0.96 um apart. Coordinates are pin centres from
-the die's lower-left corner.
+the die's lower-left corner, as built in release-3 and read back from its
+abstract.
 
 .. list-table::
    :header-rows: 1
@@ -66,11 +67,11 @@ Clocks
    * - port
      - mode func
      - mode shift
-     - mean register arrival, record-4, slow / fast
+     - mean register arrival, release-3, slow / fast
    * - ``clk``
      - 115 MHz (8.696 ns)
      - 25 MHz scan clock
-     - 1.924 / 0.844 ns
+     - 1.923 / 0.844 ns
    * - ``axi_aclk``
      - 57.5 MHz, divided from ``clk`` by the clock controller, rising with
        every other rising edge of ``clk``
@@ -88,10 +89,16 @@ two clocks, in mode shift too, where chain 0 crosses from ``axi_aclk`` to
 figure.
 
 The 100 ps assumes that the two trees inside the block also arrive together.
-In record-4, ``make check-clock-tree`` on the final database measured the
-``axi_aclk`` registers 0.056 ns after the ``clk`` registers at slow and
+In release-3, ``make check-clock-tree`` on the final database measured the
+``axi_aclk`` registers 0.057 ns after the ``clk`` registers at slow and
 0.045 ns after them at fast, within the check's 0.10 ns (release-2: 0.057 and
 0.045 ns).
+
+Coupling between the ``clk`` and ``axi_aclk`` pins and their nets inside the
+block is not analysed, since the block's sign-off does not time crosstalk. In
+mode func ``clk`` rises while ``axi_aclk`` falls on every other cycle. The
+pins stand 0.96 um apart with a free track between them, and the chip level's
+clock routing to them needs the same spacing.
 
 Resets
 ------
@@ -114,9 +121,9 @@ leaves free. The abstract blocks Metal1 to TopMetal1 from the south edge to
 y = 1,523.97 um, so only the north margin is open below TopMetal2.
 
 Of the chip's 3% (36 mV) static IR-drop limit per rail, the block keeps 2%
-(24 mV) and the chip grid above TopMetal1 gets 1%. In release-2 sign-off
-measured 0.68% (8.2 mV) on VDD and 0.05% on VSS inside the block at 73.4 mW
-on the workload frame.
+(24 mV) and the chip grid above TopMetal1 gets 1%. In release-3 sign-off
+measured 0.71% (8.6 mV) on VDD and 0.06% on VSS inside the block at 72.97 mW
+on the workload frame (release-2: 0.68% and 0.05% at 73.4 mW).
 
 Test
 ----
@@ -281,11 +288,11 @@ its own drivers.
 
 The models carry no on-chip variation, because ``write_timing_model`` leaves
 the block's derates out. Against the block's own derated timing, the slow
-model's setup, hold and clock-to-output arcs are short by up to 0.21 ns and
-the fast model's by up to 0.09 ns (release-2). The chip level must derate the
+model's setup, hold and clock-to-output arcs are short by up to 0.24 ns and
+the fast model's by up to 0.10 ns (release-3). The chip level must derate the
 models' arcs as it derates its own cells, or keep that margin. The models must
 also be timed with propagated clocks, since with ideal clocks the chip's timer
-takes the block's clock insertion off the clock-to-output arcs (2.2 ns early on
-the AXI4-Lite outputs). ``make check-views`` reads every view back with the
+takes the block's clock insertion off the clock-to-output arcs (on the
+AXI4-Lite outputs the ``axi_aclk`` insertion, 1.98 ns at slow in release-3). ``make check-views`` reads every view back with the
 kit in OpenROAD and holds each model's port arcs within 5 ps of the block's own
 timing of the same ports on the final database.

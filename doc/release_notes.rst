@@ -11,7 +11,7 @@ Release 1.1
 -----------
 
 Release 1.1 keeps the RTL frozen at 9f6fe64 and the outline, and changes the
-flow in three places that a chip team depends on.
+flow where a chip team depends on it.
 
 * Pins. Every pin has a fixed position, placed by the floorplan script in four
   groups (samples west, results east, the register port with ``irq``, resets
@@ -36,69 +36,126 @@ flow in three places that a chip team depends on.
 * Scan check. ``check-scan-shift`` also pulses each clock port alone and holds
   every cell to the clock that the chain description gives it.
 
-Status
-~~~~~~
+Release commit
+~~~~~~~~~~~~~~
 
-Release 1.1 is not released yet. Its flow is that of commit 7c52efc. Run
-record-4 built it, resumed at the clock tree from record-3's placement, whose
-stage inputs are the same, and ``make record`` on that build wrote the
-committed ``runs/signoff.csv`` (ten checks passed). Every own check passed on
-record-4, ``check-clock-tree`` among them, which had missed on record-3. The
-release run (release-3), ``make signoff`` from a clean checkout of the release
-commit with an empty build folder, has not been run, so the complete sign-off
-has not been run on this flow in one piece. On record-4's build its faults
-check passed 10 of 10 and fourteen more of its checks passed, LVS among them.
-Sign-off DRC, the lock and the goals were not judged there.
+Release 1.1 is commit ab96a1c. Its flow is that of commit 7c52efc and its
+scan check that of 2202b36, on the RTL frozen at 9f6fe64. The commits after
+ab96a1c add only the release run's record and documents. Release 1.0 is
+commit a570cfd and stays buildable from it.
 
-Figures, 1.0 against the 1.1 candidate
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The flow changed from 1.0 because a chip team would have sent four things
+back: pin positions chosen anew in each run with the register port split,
+scan loads of 1,148 cycles set by seven long chains and one short one, a
+release run whose record check compared with figures written a moment before,
+and a setup loss from release-1 to release-2 whose cause was not known. The
+SRAM clock change came from the first 1.1 build (run record record-3), where
+two SRAM clock pins missed their registers by more than the clock-tree check
+allows.
+
+Sign-off run
+~~~~~~~~~~~~
+
+Run release-3 ran ``make signoff`` in a fresh clone of commit ab96a1c with an
+empty build folder, not resumed. The complete
+``signoff run signoff/geneva_evm.toml --release`` gave SIGNOFF PASS with
+nothing open (31 checks passed, ``frozen``, ``rebuilt`` and ``levels`` not
+applicable). Its record check compared the run's figures with the committed
+``runs/signoff.csv``, written by ``make record`` on run record-4, and passed
+all 22 items. Every own check passed, ``check-floorplan`` on the same build
+after the run. The whole run took 3 h 6 min.
+
+From the clock tree on, release-3's databases differ slightly from
+record-4's, although the inputs and the thread count are the same: the tree
+stage's legalization mirrored one instance fewer. Its setup came out 0.012 ns
+below record-4's, within the record check's bounds (run record release-3).
+
+Figures, 1.0 against 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - 1.0, release-2
-     - 1.1 candidate, record-4
+     - 1.1, release-3
    * - setup, worst slack, slow corner, mode func
-     - +0.247 ns (sign-off)
-     - +0.119 ns (sign-off slack, record run)
+     - +0.247 ns
+     - +0.107 ns
    * - hold, worst slack, fast corner, both modes
-     - +0.052 ns (sign-off)
-     - +0.050 ns (sign-off slack, record run)
-   * - setup, mode shift
-     - +26.081 ns
-     - +25.855 ns (shift ECO's report)
+     - +0.052 ns
+     - +0.050 ns
+   * - setup, mode shift, slow corner
+     - +26.194 ns
+     - +25.766 ns
    * - power, workload frame
      - 73.4 mW
-     - 73.0 mW
+     - 72.97 mW
    * - static IR drop on VDD
      - 0.68% (8.2 mV)
      - 0.71% (8.6 mV)
    * - standard-cell area in the final layout
      - 1,187,600 um2
-     - 1,185,330 um2
+     - 1,185,311 um2
+   * - wire length
+     - 3.387 m
+     - 3.350 m
+   * - DRC, LVS, antennas
+     - 0 violations (590 rules), clean, 0
+     - 0 violations (590 rules), clean, 0
    * - shift cycles a load
      - 1,148
      - 1,018
-   * - scan wire on the final database
-     - 263.1 mm (repeat-2)
-     - 205.4 mm (record-3, same placement)
+   * - scan wire
+     - 263.1 mm on the final database (repeat-2)
+     - 205.4 mm on the final database (record-3, same placement); 199.0 mm
+       at placement (``check-floorplan``, release-3)
    * - pin positions
      - chosen by the pin placer, register port split
      - fixed, four groups
    * - SRAM clock pins against their registers, slow / fast
      - +0.059 / +0.024 ns worst
-     - +0.063 / -0.037 ns worst
+     - +0.056 / -0.037 ns worst
    * - trees apart, slow and fast
      - 0.057 and 0.045 ns
-     - 0.056 and 0.045 ns
+     - 0.057 and 0.045 ns
+   * - frame time N = 64, result latency
+     - 14,528 cycles, 10 cycles
+     - 14,528 cycles, 10 cycles
+   * - coverage, lines and branches; mutants, all and control
+     - 99.2%, 98.8%; 93.3%, 95%
+     - 99.2%, 98.8%; 93.3%, 95%
 
 The worst path in both releases is a read of bank 1. Its capture registers
 moved further from the bank's pins in 1.1, which cost 0.19 ns of wire on the
-worst bit (run record record-3). In record-4 some of those registers also
-clock up to 0.35 ns after the tree's mean, behind a tree net that the router
-took round the two-port stack, and bank 1's clock pin is held within 0.05 ns
-of them (run record record-4).
+worst bit (run record record-3). In 1.1 some of those registers also clock up
+to 0.37 ns after the tree's mean, behind a tree net that the router took round
+the two-port stack, and bank 1's clock pin is held within 0.05 ns of them (run
+records record-4 and release-3).
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The SRAMs' BIST inputs are tied off inside the block, so the memories have
+  no test access from outside and scan does not test them.
+- The chip level must deliver ``clk`` and ``axi_aclk`` within 100 ps of each
+  other at every corner, in both modes, because the Liberty models do not show
+  the paths between the two domains. Inside the block the trees arrive within
+  0.06 ns.
+- The Liberty models carry no on-chip variation, and must be timed with
+  propagated clocks (integration notes, Views).
+- The late ``clk`` tree branch round the two-port stack is not mended, so
+  setup has 0.107 ns of margin where 1.0 had 0.247 ns.
+- Three mutants survive, and none of them can be seen at the ports: the lane's
+  clock-gate enable held at 1, the reset of the register file's write-strobe
+  register removed, and the divider's restart condition held at 0 for its
+  quotient bin.
+
+Listed misses
+~~~~~~~~~~~~~
+
+None. ``signoff/pending`` is empty, and no target of the specification or of
+the own checks misses.
 
 Release 1.0
 -----------

@@ -153,3 +153,12 @@ area without the SRAMs.
      - 0
      - 0 (router); sign-off DRC not run
      - 1,185,330
+   * - release-3
+     - ab96a1c (release 1.1; flow of 7c52efc, RTL 9f6fe64)
+     - GDS, views, own checks and a complete sign-off run with the release bars, from a clean checkout
+     - func +0.107, shift +25.766 (sign-off)
+     - 0.00
+     - func +0.092 slow, +0.050 fast; shift +0.092 slow, +0.050 fast (sign-off)
+     - 0
+     - 0
+     - 1,185,311

@@ -9,38 +9,36 @@ pilots, and hands one equalized symbol and error vector per used bin to the
 statistics block. It is hardened flat as `geneva_evm` on IHP SG13G2 at
 115 MHz, with seven kit SRAMs, on a die of 2,292.48 x 1,534.68 um.
 
-Release 1.0 (commit a570cfd) comes from run release-2 and is signed off: the
-complete `signoff run --release` on its build gave SIGNOFF PASS with nothing
-open, and every own check passed. Main now holds release 1.1's changes (fixed
-pin positions, balanced scan chains with a chain description, the release run
-against the committed record, SRAM clock pins fed on nets of their own and
-trimmed on the routed database), built in runs record-3 and record-4 and
-recorded from record-4. Release 1.1 is not released yet: its release run
-(release-3) from a clean checkout has not been run (Status, below). The run
-records release-2, record-3 and record-4 and the release notes give the
-details.
+Release 1.1 (commit ab96a1c) comes from run release-3 and is signed off:
+`make signoff` in a clean checkout of that commit with an empty build folder
+ran the complete `signoff run --release`, which gave SIGNOFF PASS with nothing
+open against the committed record, and every own check passed. It changes
+1.0's flow, not its RTL: fixed pin positions, balanced scan chains with a
+chain description, the release run against the committed record, and SRAM
+clock pins fed on nets of their own and trimmed on the routed database.
+Release 1.0 (commit a570cfd, run release-2) stays buildable from its commit.
+The run records release-2, record-3, record-4 and release-3 and the release
+notes give the details.
 
-![Routed layout, run release-2](runs/routed_58d7232.png)
+![Routed layout, run release-3](runs/routed_ab96a1c.png)
 
-The picture is the final database of run release-2 (Metal2 to TopMetal1): the
+The picture is the final database of run release-3 (Metal2 to TopMetal1): the
 four frame-buffer banks along the north and south edges, the coefficient and
 sums SRAMs stacked at the east end of the central band, the logic west of and
 between them, and the power grid over all of it.
 
 ## Targets
 
-Figures are release 1.0's, from run release-2: `make signoff` in a clean
-checkout of commit fc990e2, resumed at the shift ECO with the fix of commit
-58d7232 (the run record says how), with the RTL frozen at 9f6fe64. The 1.1
-candidate's figures (run record-4, sign-off setup +0.119 ns, hold +0.050 ns,
-SRAM clock pins within 0.063 ns of their registers, 1,018 shift cycles a load)
-are in its run record and the release notes.
+Figures are release 1.1's, from run release-3: `make signoff` in a clean
+checkout of commit ab96a1c with an empty build folder, not resumed, with the
+RTL frozen at 9f6fe64. Release 1.0's figures (run release-2) are in its run
+record and the release notes.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup | 8.696 ns at the slow corner with 5% OCV | +0.247 ns worst slack over both modes and all corners | sign-off slack |
-| hold | no negative slack at any corner | +0.052 ns worst (fast corner, both modes) | sign-off slack |
-| setup and hold by mode | no negative slack in func or shift | func +0.247 / +0.052 ns, shift +26.081 / +0.052 ns (setup at slow, hold at fast) | sign-off slack |
+| core clock, setup | 8.696 ns at the slow corner with 5% OCV | +0.107 ns worst slack over both modes and all corners | sign-off slack |
+| hold | no negative slack at any corner | +0.050 ns worst (fast corner, both modes) | sign-off slack |
+| setup and hold by mode | no negative slack in func or shift | func +0.107 / +0.050 ns, shift +25.766 / +0.050 ns (setup at slow, hold at fast) | sign-off slack |
 | frame time, N = 64 | at most 14,800 cycles | 14,528 cycles, and every other frame at its T(N) | bench, `make perf-report` |
 | result latency | one fixed value, at most 12 cycles | 10 cycles in all 108,270 results of 60 runs (RTL and final netlist) | bench, gatesim, `make perf-report` |
 | function | bit-exact with the reference model | 12 of 12 bench runs pass, on RTL and on both netlists | sign-off bench, gatesim |
@@ -48,15 +46,15 @@ are in its run record and the release notes.
 | coverage | 90% of lines and branches | 99.2% of lines, 98.8% of branches | sign-off coverage |
 | starting utilization | 56% | 56.0% | floorplan check |
 | outline | near 1.5:1, fixed at RTL freeze, die at most 3,520,000 um2 | core 2,272.32 x 1,512.00 um (1.503), die 2,292.48 x 1,534.68 um (3,518,223 um2) | sign-off placement and goals |
-| cells | at most 1.5 times the locked planned size of 62,000, which replaces the requirements' estimate of 31,000 (specification, Cells by unit) | 63,035 standard cells synthesized, 1,187,600 um2 of cells in the final layout | sign-off size |
-| power and static IR drop | 3% per rail, 2% of it for the block | 0.68% (8.2 mV) on VDD and 0.05% on VSS, at 73.4 mW on the workload frame | sign-off power, ir |
-| DRC, LVS, antennas, routing | clean | no DRC violation (590 rules; SRAM insides are the kit's), LVS clean over 74,052 nets, no antenna violation, no open | sign-off drc, lvs, antenna, routing |
+| cells | at most 1.5 times the locked planned size of 62,000, which replaces the requirements' estimate of 31,000 (specification, Cells by unit) | 63,035 standard cells synthesized, 1,185,311 um2 of cells in the final layout | sign-off size |
+| power and static IR drop | 3% per rail, 2% of it for the block | 0.71% (8.6 mV) on VDD and 0.06% on VSS, at 72.97 mW on the workload frame | sign-off power, ir |
+| DRC, LVS, antennas, routing | clean | no DRC violation (590 rules; SRAM insides are the kit's), LVS clean over 73,991 nets, no antenna violation, no open | sign-off drc, lvs, antenna, routing |
 | datapath fanout after routing | at most 24 loads | 24 at most, all 8,137 registers | `make check-fanout` |
 | clone report | fanout and slack before and after | 54 groups, every copy within 24 loads (run record clone-2) | `make clone-report` |
-| SRAM clock pins against their registers | within 0.10 ns | +0.059 ns worst at slow, +0.024 ns at fast (bank 3 +0.043 and +0.011 ns) | `make check-clock-tree` |
+| SRAM clock pins against their registers | within 0.10 ns | +0.056 ns worst at slow, -0.037 ns at fast (bank 1 -0.049 and -0.037 ns) | `make check-clock-tree` |
 | balance of the two trees | within 0.10 ns | `axi_aclk` 0.057 ns after `clk` at slow, 0.045 ns at fast | `make check-clock-tree` |
-| hand-off views | read back as the chip level reads them | LEF size and pins equal the database, model arcs within 5 ps at both corners | `make check-views` |
-| scan, reset | every chain shifts, no unknown control output | 8 chains of 106 to 1,148 flops, none unknown after reset (record-4: 1,017 to 1,018 flops, every cell and its clock as described) | `make check-scan-shift`, `check-reset-x` |
+| hand-off views | read back as the chip level reads them | LEF size and pins equal the database, model arcs within 1 ps at both corners (limit 5 ps) | `make check-views` |
+| scan, reset | every chain shifts, no unknown control output | 8 chains of 1,017 to 1,018 flops (1,018 shift cycles a load), every cell and its clock as described; none unknown after reset | `make check-scan-shift`, `check-reset-x` |
 
 ## Status
 
@@ -65,42 +63,45 @@ release notes; the bit-exact reference model and its cases; the whole RTL at
 full size, frozen at 9f6fe64 with the outline fixed to it; the self-checking
 testbench with all twelve runs passing; mutants and coverage; constraints for
 both modes; the flow from a clean checkout to GDS and the hand-off views, with
-the ECO of both modes; release 1.0 with the complete sign-off run and its
-release bars; CI. `signoff/pending` is empty.
+the ECO of both modes; release 1.0 (a570cfd, run release-2) and release 1.1
+(ab96a1c, run release-3), each with the complete sign-off run and its release
+bars; CI. `signoff/pending` is empty.
 
-Release 1.1, run record-4 (flow of commit 7c52efc, resumed at the clock tree
-from record-3's placement): the SRAM clock fix is built, and record-3's listed
-miss is closed. On the final database `check-clock-tree` holds every SRAM
-clock pin within 0.063 ns of its registers at slow and 0.037 ns at fast, and
-the trees 0.056 and 0.045 ns apart. `make record` on that build passed its
-ten checks (sign-off setup +0.119 ns, hold +0.050 ns), and its
-`runs/signoff.csv` is committed. Every own check passed on record-4
-(`check-floorplan` on record-3's identical placement), and sign-off's faults
-check on that build passed 10 of 10, the new fault of the scan check's clock
-field among them. Fourteen more sign-off checks passed on it (LVS, IR drop,
-clocks, equivalence and the rest, run record record-4); sign-off DRC, `lock`
-and `goals` were not judged on record-4. Release 1.1
-waits for its release run (release-3), `make signoff` from a clean checkout of
-the release commit with an empty build folder.
+Release 1.1, run release-3: `make signoff` from a clean checkout of ab96a1c
+with an empty build folder built the block in 2 h 12 min and ran the complete
+`signoff run --release`, which gave SIGNOFF PASS with nothing open (31 checks
+passed; `frozen`, `rebuilt` and `levels` not applicable). Its record check
+compared the run with the committed `runs/signoff.csv` of run record-4 and
+passed all 22 items. Every own check passed, `check-floorplan` on the same
+build after the run. The whole run took 3 h 6 min.
 
 Open, none of them a miss:
 
-- Setup in record-4 is +0.119 ns against +0.247 ns in 1.0. The worst path in
+- The locked planned size of 62,000 cells is twice the requirements' estimate
+  of about 31,000. The design synthesizes to 63,035 cells, which sign-off's
+  size check holds to 1.5 times the lock and passes, so no pending row stands
+  for it (specification, Cells by unit).
+- Setup in 1.1 is +0.107 ns against +0.247 ns in 1.0. The worst path in
   both is a read of bank 1, whose capture registers sit 319 um (1.0) and
   381 um (1.1) from the bank's pins on average, where the plan wants about
   100 um (run record record-3). After routing, one level-5 net of the `clk`
   tree that runs round the two-port stack delivers its leaf buffers 0.2 ns late,
   so some of bank 1's and the coefficient SRAM's registers clock up to
-  0.35 ns after the tree's mean (run record record-4). The ECO trims the SRAM
-  pins to them, but the tree itself is not mended.
+  0.37 ns after the tree's mean (run records record-4 and release-3). The ECO
+  trims the SRAM pins to them, but the tree itself is not mended.
+- Stages repeat bit for bit only through placement. From the clock tree on,
+  the same inputs at the same thread count gave a slightly different database
+  (one instance mirrored differently in the tree stage's legalization), and
+  release-3's setup came out +0.107 ns where record-4's was +0.119 ns (run
+  record release-3). The cause was not traced.
 - The duplicates tool pairs the per-corner arrival procedures of
   `flow/eco.tcl` with those of `flow/cts.tcl`. They were left so as not to
-  change the tree stage behind record-4's figures.
+  change the tree stage behind 1.1's figures.
 - `check-scan-shift` checks its last load (alternating bits) cell by cell and
   at `scan_out` during the single-clock pulses, but does not unload it.
 - Mutants that survive: the lane's clock-gate enable held at 1 (every draw),
   which changes power but no output, the reset of the register file's
-  write-strobe register removed, a register always loaded before use, and the
+  write-strobe register removed (a register always loaded before use), and the
   divider's restart condition held at 0 for its quotient bin alone. That bin
   reaches only the coefficient write address, and only in slots whose write is
   not valid, so it moves the write port's address pins while the port is
@@ -148,7 +149,8 @@ change that moves them, `make record` (a `signoff run --record --only ...` on
 the built database) writes the file anew, and it is committed with the reason
 before the release run. Each stage restarts only when the content of its
 inputs or settings changed. The thread count is pinned (8, and 12 for detailed
-routing), so a run repeats exactly. `make port-slack` gives the port paths'
+routing). A rebuild repeats placement exactly, and the later stages to within
+a few picoseconds (Status). `make port-slack` gives the port paths'
 worst slack by pin group on a placed database, and `make worst-path` the worst
 paths of the final database with their clock paths expanded. The own checks
 are:
