@@ -19,7 +19,7 @@ define openroad_stage
 	  echo "FLOW FAILED: a constraint matches nothing"; rm -f $@; exit 1; fi
 endef
 
-.PHONY: all synth floorplan global-place place cts route eco shift-eco gds views picture signoff record port-slack worst-path ci-flow check-floorplan ci units clean-flow FORCE
+.PHONY: all synth floorplan global-place place cts route eco shift-eco gds views picture signoff record port-slack capture-slack worst-path ci-flow check-floorplan ci units clean-flow FORCE
 all: gds
 
 # INPUTS BY STAGE
@@ -31,9 +31,9 @@ HASH_synth = $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/synth.abc $(RTL_FILES)
 HASH_floorplan = $(FLOW_DIR)/floorplan.tcl $(OPENROAD_FILES)
 HASH_scan = $(FLOW_DIR)/scan.tcl $(OPENROAD_FILES)
 HASH_pdn = $(FLOW_DIR)/pdn.tcl $(OPENROAD_FILES)
-HASH_global_place = $(FLOW_DIR)/place.tcl $(OPENROAD_FILES)
+HASH_global_place = $(FLOW_DIR)/place.tcl $(FLOW_DIR)/sram_groups.tcl $(OPENROAD_FILES)
 HASH_place = $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
-HASH_cts = $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/sram_groups.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
+HASH_cts = $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/sram_groups.tcl $(FLOW_DIR)/clock_routes.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
 HASH_route = $(FLOW_DIR)/route.tcl $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
 HASH_eco = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/sram_groups.tcl $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
 HASH_shift_eco = $(FLOW_DIR)/shift_eco.tcl $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES) $(SHIFT_SDC)
@@ -161,12 +161,20 @@ FLOORPLAN_ODB ?= $(BUILD)/5_global_place.odb
 
 # The database is read as it stands, so make global-place comes first.
 check-floorplan:
+	@mkdir -p $(LOGS)
 	ODB=$(FLOORPLAN_ODB) $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # Worst slack of the port paths of each pin group, with estimated wires.
 PORT_ODB ?= $(BUILD)/5_global_place.odb
 port-slack:
 	ODB=$(PORT_ODB) $(OPENROAD) $(FLOW_DIR)/port_slack.tcl 2>&1 | grep -E "^(Ports|FLOW FAILED|Error)"
+
+# Worst setup slack of each SRAM's read paths into its capture registers and of
+# the paths from them onward, with estimated wires, or with the extracted wires
+# of CAPTURE_SPEF's corners.
+CAPTURE_ODB ?= $(BUILD)/5_global_place.odb
+capture-slack:
+	ODB=$(CAPTURE_ODB) $(if $(CAPTURE_SPEF),SPEF=$(CAPTURE_SPEF)) $(OPENROAD) $(FLOW_DIR)/capture_slack.tcl 2>&1 | grep -E "^(Capture|FLOW FAILED|Error)"
 
 # Worst paths of the final database with its extracted wires, one corner a session,
 # or the path between the cells named in WORST_FROM and WORST_TO in the environment.

@@ -17,7 +17,7 @@ PERF_RUN ?= $(notdir $(PERF_SIGNOFF))
 PERF_POWER_RUN ?= $(PERF_RUN)
 PERF_COMMIT ?= $(shell git rev-parse --short HEAD)
 PERF_RECORD ?= build/perf_report.rst
-OWN_CHECKS = check-reset-x check-scan-shift check-clock-tree check-fanout clone-report check-views perf-report
+OWN_CHECKS = check-floorplan check-reset-x check-scan-shift check-clock-tree check-fanout clone-report check-views perf-report
 
 .PHONY: check-reset-x check-scan-shift check-clock-tree check-fanout clone-reference clone-report check-views perf-report
 
@@ -29,12 +29,16 @@ check-reset-x: synth
 check-scan-shift:
 	checks/scan_shift.sh $(SCAN_ODB) $(SCAN_DESCRIPTION)
 
-# Clock arrivals after the tree, one corner a session.
+# Clock arrivals after the tree, one corner a session. A later database is read
+# beside the tree stage's figures from that stage's run of this check, so that
+# runs first.
 CLOCK_LOG = $(LOGS)/check_clock_tree_$(notdir $(basename $(CLOCK_ODB)))
+TREE_CLOCK_LOG = $(LOGS)/check_clock_tree_7_cts
 check-clock-tree:
 	@mkdir -p $(LOGS)
 	status=0; for corner in slow fast; do \
-	  ODB=$(CLOCK_ODB) CORNER=$$corner $(OPENROAD) checks/clock_tree.tcl > $(CLOCK_LOG)_$$corner.log 2>&1; \
+	  ODB=$(CLOCK_ODB) CORNER=$$corner $(if $(filter-out 7_cts,$(notdir $(basename $(CLOCK_ODB)))),TREE_LOG=$(TREE_CLOCK_LOG)_$$corner.log) \
+	    $(OPENROAD) checks/clock_tree.tcl > $(CLOCK_LOG)_$$corner.log 2>&1; \
 	  grep -E "^(Clock|Tree|SRAM|CLOCK-TREE)" $(CLOCK_LOG)_$$corner.log; \
 	  grep -q "^CLOCK-TREE" $(CLOCK_LOG)_$$corner.log || echo "CLOCK-TREE FAIL: no result at $$corner"; \
 	  grep -q "^CLOCK-TREE PASS" $(CLOCK_LOG)_$$corner.log || status=1; \

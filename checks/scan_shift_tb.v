@@ -6,7 +6,9 @@ module scan_shift_tb;
 
   // One load per bit of a position code, so that every two cells of a chain hold
   // different values in at least one load. A last load of alternating bits unloads
-  // the one before it and is the start of the clock check.
+  // the one before it and is the start of the clock check. After the clock check
+  // both ports shift again, and the chains are unloaded with the bits that the
+  // last load and the single-port pulses left in them.
   localparam integer LOADS = $clog2(LONGEST + 1);
   localparam integer SHIFTS = (LOADS + 1) * LONGEST;
   localparam integer PULSES = 4;      // pulses of each clock port alone
@@ -76,6 +78,9 @@ module scan_shift_tb;
   integer clock_checks [0:CHAINS-1];
   integer clock_errors [0:CHAINS-1];
   string  first_clock_error [0:CHAINS-1];
+  integer last_checks [0:CHAINS-1];
+  integer last_errors [0:CHAINS-1];
+  string  first_last_error [0:CHAINS-1];
 
   task check_cell(input integer chain, input integer position, input polarity, input string name, input value);
     reg expected;
@@ -181,6 +186,8 @@ module scan_shift_tb;
       unload_errors[chain] = 0;
       clock_checks[chain] = 0;
       clock_errors[chain] = 0;
+      last_checks[chain] = 0;
+      last_errors[chain] = 0;
       for (position = 1; position <= LONGEST; position = position + 1)
         cell_clock[chain][position] = -1;
     end
@@ -221,6 +228,29 @@ module scan_shift_tb;
     pulse_alone(AXI_ACLK);
     pulse_alone(CLK);
 
+    // LAST UNLOAD
+    // Both ports shift once more, zeros go in, and scan_out gives each chain's
+    // cells from the last to the first as the clock check left them.
+    alone = -1;
+    pulsed = 2'b11;
+    for (position = 0; position < LONGEST; position = position + 1) begin
+      for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+        if (position < chain_length(chain)) begin
+          expected = held[chain][chain_length(chain) - position] ^ chain_polarity(chain);
+          last_checks[chain] = last_checks[chain] + 1;
+          if (scan_out[chain] !== expected) begin
+            if (last_errors[chain] == 0)
+              first_last_error[chain] = $sformatf("%b after %0d shifts of the last unload where %b is due",
+                                                  scan_out[chain], position, expected);
+            last_errors[chain] = last_errors[chain] + 1;
+          end
+        end
+        scan_in[chain] = 1'b0;
+      end
+      @(posedge scan_clk);
+      @(negedge scan_clk);
+    end
+
     // SUMMARY
     failed = 0;
     first = 0;
@@ -228,20 +258,21 @@ module scan_shift_tb;
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
       if (chain_length(chain) < shortest)
         shortest = chain_length(chain);
-      $display("Chain %0d: %0d cells, %0d of %0d cell values wrong, %0d of %0d unload bits wrong, %0d of %0d values wrong with one clock port pulsed",
+      $display("Chain %0d: %0d cells, %0d of %0d cell values wrong, %0d of %0d unload bits wrong, %0d of %0d values wrong with one clock port pulsed, %0d of %0d last unload bits wrong",
                chain, chain_length(chain), cell_errors[chain], cell_checks[chain], unload_errors[chain], unload_checks[chain],
-               clock_errors[chain], clock_checks[chain]);
-      if (cell_errors[chain] != 0 || unload_errors[chain] != 0 || clock_errors[chain] != 0
+               clock_errors[chain], clock_checks[chain], last_errors[chain], last_checks[chain]);
+      if (cell_errors[chain] != 0 || unload_errors[chain] != 0 || clock_errors[chain] != 0 || last_errors[chain] != 0
           || cell_checks[chain] != (LOADS + 1) * chain_length(chain)
-          || clock_checks[chain] != 2 * PULSES * (chain_length(chain) + 1)) begin
+          || clock_checks[chain] != 2 * PULSES * (chain_length(chain) + 1)
+          || last_checks[chain] != chain_length(chain)) begin
         if (failed == 0)
           first = chain;
         failed = failed + 1;
       end
     end
     if (failed == 0)
-      $display("SCAN-SHIFT PASS: %0d chains of %0d to %0d cells, %0d loads and a last one of alternating bits in %0d shifts, every cell and scan_out as described, then %0d pulses of axi_aclk alone and %0d of clk alone, every cell on its described clock",
-               CHAINS, shortest, LONGEST, LOADS, SHIFTS, PULSES, PULSES);
+      $display("SCAN-SHIFT PASS: %0d chains of %0d to %0d cells, %0d loads and a last one of alternating bits in %0d shifts, every cell and scan_out as described, then %0d pulses of axi_aclk alone and %0d of clk alone, every cell on its described clock, and the last load unloaded in %0d shifts as the pulses left it",
+               CHAINS, shortest, LONGEST, LOADS, SHIFTS, PULSES, PULSES, LONGEST);
     else if (unload_errors[first] != 0)
       $display("SCAN-SHIFT FAIL: %0d of %0d chains wrong, chain %0d loses the pattern at scan_out (%0d of %0d bits wrong, first %0s) and holds %0d of %0d cell values wrong",
                failed, CHAINS, first, unload_errors[first], unload_checks[first], first_unload_error[first],
@@ -252,9 +283,12 @@ module scan_shift_tb;
     else if (clock_errors[first] != 0)
       $display("SCAN-SHIFT FAIL: %0d of %0d chains wrong, chain %0d shifts every load as described but %0d of %0d values differ from the description's clocks with one clock port pulsed, first %0s",
                failed, CHAINS, first, clock_errors[first], clock_checks[first], first_clock_error[first]);
+    else if (last_errors[first] != 0)
+      $display("SCAN-SHIFT FAIL: %0d of %0d chains wrong, chain %0d passes the loads and the clock check but %0d of %0d bits of its last unload are wrong, first %0s",
+               failed, CHAINS, first, last_errors[first], last_checks[first], first_last_error[first]);
     else
-      $display("SCAN-SHIFT FAIL: chain %0d had %0d cell checks in %0d loads and %0d checks in %0d pulses of %0d cells",
-               first, cell_checks[first], LOADS + 1, clock_checks[first], 2 * PULSES, chain_length(first));
+      $display("SCAN-SHIFT FAIL: chain %0d had %0d cell checks in %0d loads, %0d checks in %0d pulses and %0d in the last unload of %0d cells",
+               first, cell_checks[first], LOADS + 1, clock_checks[first], 2 * PULSES, last_checks[first], chain_length(first));
     $finish;
   end
 

@@ -122,6 +122,37 @@ for {set i 0} {$i < [llength $stack]} {incr i} {
   }
 }
 
+# SRAM READ CAPTURE
+# Each SRAM's capture registers lie beside its output pins: from a pin to the
+# register it feeds, at most 100 um on average and none beyond 200 um.
+source $::env(FLOW_DIR)/sram_groups.tcl
+set capture_mean_limit 100.0
+set capture_max_limit 200.0
+set captured 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] {
+  foreach port {A B} {
+    set group [capture_group $inst $port]
+    if {![llength $group]} continue
+    set distances [capture_distances [lindex $group 0]]
+    if {![llength $distances]} {
+      miss "no capture register found for [$inst getName]/$port"
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}]
+    set largest [tcl::mathfunc::max {*}$distances]
+    puts [format "Capture %s/%s: %d registers, %.0f um mean and %.0f um largest from their pins" \
+      [$inst getName] $port [llength [lindex $group 1]] $mean $largest]
+    if {$mean > $capture_mean_limit || $largest > $capture_max_limit} {
+      miss [format "capture registers of %s/%s lie %.0f um from their pins on average and up to %.0f um" \
+        [$inst getName] $port $mean $largest]
+    }
+    incr captured
+  }
+}
+if {$captured != [llength $macros]} {
+  miss "$captured SRAM read ports with capture registers for [llength $macros] SRAMs"
+}
+
 # KEEP-OUTS
 # No row may enter a macro's halo. Cells are checked once they sit on the row grid,
 # since global placement still lets them float over the halos.

@@ -83,6 +83,11 @@ export SRAM_STRAP_OFFSET = 3.0
 
 # PLACEMENT
 export PLACE_DENSITY = 0.65
+# Capture strips: four rows, the depth of a stack channel's pin band inside the
+# halo, and 10 um beyond the outermost output pins on either side.
+export CAPTURE_ROWS = 4
+export CAPTURE_DENSITY = 0.5
+export CAPTURE_MARGIN = 10
 export TIMING_DRIVEN = 1
 export SCAN_CHAINS = 8
 export SCAN_CLOCKS = axi_aclk clk
@@ -115,6 +120,16 @@ export CTS_SRAM_TOLERANCE = 0.05
 # as estimated at the tree stage for 350 to 500 um.
 export CTS_SRAM_BUFFER = sg13g2_buf_16
 export CTS_SRAM_WIRE_DELAY = 0.2
+# A tree net's route from its driver to a sink may run this far (um) round the
+# macros: a step round a macro's corner, not a trip round the two-port stack.
+export CTS_DETOUR = 100
+# A sink moved off such a net may come this far (ns) from its level's arrival,
+# and the best of this many nets is taken.
+export CTS_BRANCH_TOLERANCE = 0.05
+export CTS_BRANCH_TRIALS = 8
+# Copies of a driver are tried with every wire estimated again, about 25 s a
+# trial, so fewer.
+export CTS_COPY_TRIALS = 3
 export CTS_SETUP_MARGIN = 0.05
 # The SRAM inputs need up to 1.05 ns of hold, so hold repair may add many delay cells.
 export HOLD_MARGIN = 0.05

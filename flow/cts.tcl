@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 source $::env(FLOW_DIR)/sram_groups.tcl
+source $::env(FLOW_DIR)/clock_routes.tcl
 
 proc clock_net_of {inst} {
   foreach iterm [$inst getITerms] {
@@ -15,16 +16,6 @@ proc clock_net_of {inst} {
     }
   }
   return NULL
-}
-
-# The net at the top of a tree branch: up through buffers to a port or a clock gate.
-proc clock_root {net} {
-  while {[set driver [$net getFirstOutput]] ne "NULL"} {
-    set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
-    set net [[$inst findITerm A] getNet]
-  }
-  return [$net getName]
 }
 
 set sram_groups {}
@@ -95,6 +86,11 @@ foreach net [$block getNets] {
 }
 puts "Registers on trunk nets moved onto $trunk_leaves new leaves"
 
+# CLEAR BRANCHES
+# Every sink of a buffered tree net is reached from its driver without a trip
+# round a macro (see clear_branches).
+clear_branches
+
 # SRAM CLOCK PINS
 # Each pin gets a buffer of its own that drives the pin alone. On record-3 the
 # buffers stood at the pins and hung on nets whose drivers lay 340 to 770 um
@@ -112,45 +108,8 @@ puts "Registers on trunk nets moved onto $trunk_leaves new leaves"
 # registers are tried shortest path first, and the rest follow by how near they
 # come. Only feeders of the pin's own clock count, because equivalence holds the
 # macro to its clock even where its registers sit behind a clock gate.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 sta::find_timing_cmd 1
-proc arrival_at {pin_name} {
-  set pin [get_pins $pin_name]
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  return [expr {$path eq "NULL" ? 0.0 : [sta::time_sta_ui [$path arrival]]}]
-}
 
-# The latest rising arrival at a pin for each corner, as {corner ns}
-proc corner_arrivals {pin_name} {
-  set times {}
-  set paths [[lindex [[get_pins $pin_name] vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {^\S+ (\S+) } [$path tag] -> corner]} continue
-    set time [sta::time_sta_ui [$path arrival]]
-    if {![dict exists $times $corner] || $time > [dict get $times $corner]} {
-      dict set times $corner $time
-    }
-  }
-  $paths finish
-  return $times
-}
-
-# The pin's offset from the mean of its registers at each corner
-proc corner_offsets {pin_name registers} {
-  set sums {}
-  foreach inst $registers {
-    dict for {corner time} [corner_arrivals [$inst getName]/CLK] {
-      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
-    }
-  }
-  set offsets {}
-  dict for {corner time} [corner_arrivals $pin_name] {
-    dict set offsets $corner [expr {$time - [dict get $sums $corner] / [llength $registers]}]
-  }
-  return $offsets
-}
 
 proc register_mean {registers} {
   set times [lmap inst $registers {arrival_at [$inst getName]/CLK}]
@@ -163,43 +122,6 @@ proc feeder_of {leaf} {
     return NULL
   }
   return [$input getNet]
-}
-
-proc net_loads {net} {
-  return [expr {[llength [$net getITerms]] - 1}]
-}
-
-proc driver_output {net} {
-  set driver [$net getFirstOutput]
-  return "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-}
-
-# Which L-shaped path between two points is clear of every macro: 1 for the one
-# that leaves horizontally, 2 for the one that leaves vertically, 0 for neither
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-proc segment_clear {x0 y0 x1 y1} {
-  foreach box $::macro_boxes {
-    lassign $box xl yl xh yh
-    if {min($x0, $x1) < $xh && max($x0, $x1) > $xl && min($y0, $y1) < $yh && max($y0, $y1) > $yl} {
-      return 0
-    }
-  }
-  return 1
-}
-proc clear_path {x0 y0 x1 y1} {
-  if {[segment_clear $x0 $y0 $x1 $y0] && [segment_clear $x1 $y0 $x1 $y1]} {
-    return 1
-  }
-  if {[segment_clear $x0 $y0 $x0 $y1] && [segment_clear $x0 $y1 $x1 $y1]} {
-    return 2
-  }
-  return 0
 }
 
 # The point halfway along an L-shaped path

@@ -30,34 +30,9 @@ global_route -start_incremental
 # the lost 700 um read 0.07 ns too early. A late pin is left to the clock-tree
 # check.
 source $::env(FLOW_DIR)/sram_groups.tcl
-proc corner_arrivals {pin_name} {
-  set times {}
-  set paths [[lindex [[get_pins $pin_name] vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {^\S+ (\S+) } [$path tag] -> corner]} continue
-    set time [sta::time_sta_ui [$path arrival]]
-    if {![dict exists $times $corner] || $time > [dict get $times $corner]} {
-      dict set times $corner $time
-    }
-  }
-  $paths finish
-  return $times
-}
-
 proc sram_offsets {pin_name registers} {
   sta::find_timing_cmd 1
-  set sums {}
-  foreach inst $registers {
-    dict for {corner time} [corner_arrivals [$inst getName]/CLK] {
-      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
-    }
-  }
-  set offsets {}
-  dict for {corner time} [corner_arrivals $pin_name] {
-    dict set offsets $corner [expr {$time - [dict get $sums $corner] / [llength $registers]}]
-  }
-  return $offsets
+  return [corner_offsets $pin_name $registers]
 }
 
 proc worst_offset {offsets} {

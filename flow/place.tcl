@@ -2,12 +2,146 @@ source $::env(FLOW_DIR)/common.tcl
 read_db $::env(IN)
 load_constraints
 
+# SRAM READ CAPTURE
+# The plan puts each SRAM's capture registers within about 100 um of its output
+# pins. Left to the placer on release-3, bank 1's lay 423 um from their pins on
+# average and up to 914 um, pulled toward the lane, and the worst path spent
+# 0.34 ns in two wire buffers ahead of its capture mux. So each read port's
+# capture registers, with the cells between its output pins and them, form a
+# group held to a strip along the macro's pin edge, just outside its halo, over
+# the span of the output pins. The strip is CAPTURE_ROWS rows deep, or deeper
+# where the group would fill more than CAPTURE_DENSITY of it, and its edges lie
+# on the row and site grid. The macros, sides and pins are found from the
+# database. The global placer stopped on such thin regions (GPL-0305), so each
+# group is laid into its strip first, pin by pin, and held fixed while the rest
+# is placed around it. The strip then becomes the group's placement region, in
+# which legalization keeps it.
+source $::env(FLOW_DIR)/sram_groups.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set margin [expr {round($::env(CAPTURE_MARGIN) * $dbu)}]
+proc snap_down {value origin step} {
+  return [expr {$origin + (($value - $origin) / $step) * $step}]
+}
+proc snap_up {value origin step} {
+  return [expr {$origin + (($value - $origin + $step - 1) / $step) * $step}]
+}
+
+# Cells go in pin order, each into the row where it lands nearest its pin.
+proc lay_strip {strip by_pin cells} {
+  lassign $strip low bottom high top
+  set rows {}
+  for {set y $bottom} {$y + $::row_height <= $top} {incr y $::row_height} {
+    dict set rows $y $low
+  }
+  set laid {}
+  foreach entry [lsort -integer -index 0 [lmap entry $by_pin {list [[[lindex $entry 0] getBBox] xCenter] {*}$entry}]] {
+    lassign $entry pin_x pin registers
+    set members {}
+    foreach cell [lindex [logic_cone [list [$pin getNet]] 1] 1] {
+      if {$cell in $cells && ![dict exists $laid $cell]} {
+        lappend members $cell
+      }
+    }
+    foreach register $registers {
+      if {![dict exists $laid $register]} {
+        lappend members $register
+      }
+    }
+    foreach cell $members {
+      set width [[$cell getMaster] getWidth]
+      set want [snap_down [expr {$pin_x - $width / 2}] $low $::site_width]
+      set best {}
+      dict for {y free} $rows {
+        set x [expr {max($want, $free)}]
+        if {$x + $width > $high} {
+          set x [expr {$high - $width}]
+          if {$x < $free} continue
+        }
+        if {![llength $best] || abs($x - $want) < abs([lindex $best 0] - $want)} {
+          set best [list $x $y]
+        }
+      }
+      if {![llength $best]} {
+        fail "no room in capture strip for [$cell getName]"
+      }
+      lassign $best x y
+      $cell setOrient R0
+      $cell setLocation $x $y
+      $cell setPlacementStatus FIRM
+      dict set rows $y [expr {$x + $width}]
+      dict set laid $cell 1
+    }
+  }
+  return [dict keys $laid]
+}
+
+set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]]
+set captures {}
+foreach inst $macros {
+  foreach port {A B} {
+    set group [capture_group $inst $port]
+    if {![llength $group]} continue
+    lassign $group by_pin registers cells
+    set pins [lmap entry $by_pin {lindex $entry 0}]
+    set xs [lmap pin $pins {[$pin getBBox] xCenter}]
+    set ys [lmap pin $pins {[$pin getBBox] yCenter}]
+    set pin_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set pin_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set box [$inst getBBox]
+    set side [lindex [lsort -integer -index 0 [list \
+      [list [expr {$pin_x - [$box xMin]}] west] [list [expr {[$box xMax] - $pin_x}] east] \
+      [list [expr {$pin_y - [$box yMin]}] south] [list [expr {[$box yMax] - $pin_y}] north]]] 0 1]
+    if {$side ni {south north}} {
+      fail "[$inst getName] has its output pins on its $side side, where no capture strip is laid"
+    }
+    set area 0
+    foreach cell [concat $registers $cells] {
+      set area [expr {$area + [[$cell getMaster] getWidth] * double([[$cell getMaster] getHeight])}]
+    }
+    set low [snap_down [expr {max([tcl::mathfunc::min {*}$xs] - $margin, [$core xMin])}] [$core xMin] $site_width]
+    set high [snap_down [expr {min([tcl::mathfunc::max {*}$xs] + $margin, [$core xMax])}] [$core xMin] $site_width]
+    set depth [expr {max($::env(CAPTURE_ROWS) * $row_height, $area / ($high - $low) / $::env(CAPTURE_DENSITY))}]
+    if {$side eq "south"} {
+      set top [snap_down [expr {[$box yMin] - $halo}] [$core yMin] $row_height]
+      set bottom [snap_down [expr {round($top - $depth)}] [$core yMin] $row_height]
+    } else {
+      set bottom [snap_up [expr {[$box yMax] + $halo}] [$core yMin] $row_height]
+      set top [snap_up [expr {round($bottom + $depth)}] [$core yMin] $row_height]
+    }
+    set strip [list $low $bottom $high $top]
+    set members [lay_strip $strip $by_pin $cells]
+    set name "capture_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_$port"
+    lappend captures [list $name $strip $members]
+    puts [format "Capture group %s: %d registers and %d cells in front, %.0f um2, strip %.1f to %.1f x %.1f to %.1f um on the %s side" \
+      $name [llength $registers] [llength $cells] [expr {$area / $dbu / $dbu}] \
+      {*}[lmap value [list $low $high $bottom $top] {expr {$value / double($dbu)}}] $side]
+  }
+}
+
 # GLOBAL PLACEMENT
 set options [list -density $::env(PLACE_DENSITY) -routability_driven]
 if {$::env(TIMING_DRIVEN)} {
   lappend options -timing_driven
 }
 global_placement {*}$options
+foreach capture $captures {
+  lassign $capture name strip members
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$strip
+  set group [odb::dbGroup_create $region $name]
+  foreach cell $members {
+    $cell setPlacementStatus PLACED
+    $group addInst $cell
+  }
+}
 # Timing-driven placement keeps some of its buffers, which need their supplies.
 global_connect
 

@@ -143,6 +143,20 @@ command = "make check-floorplan"
 says = "MISS: port s_axil_wdata[31] of group SOUTH is"
 
 [[fault]]
+name = "capture_register_moved_away"
+build = "openroad -no_init -no_splash -exit tests/faults/capture_register_moved_away.tcl"
+needs = ["build/flow/5_global_place.odb"]
+command = "make check-floorplan"
+says = "MISS: capture registers of"
+
+[[fault]]
+name = "clock_leaf_late"
+build = "openroad -no_init -no_splash -exit tests/faults/clock_leaf_late.tcl"
+needs = ["build/flow/7_cts.odb"]
+command = "make check-clock-tree"
+says = "at slow, over 0.30 ns"
+
+[[fault]]
 name = "sram_clock_on_root"
 build = "openroad -no_init -no_splash -exit tests/faults/sram_clock_on_root.tcl"
 needs = ["build/flow/7_cts.odb"]
