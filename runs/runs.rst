@@ -162,3 +162,12 @@ area without the SRAMs.
      - 0
      - 0
      - 1,185,311
+   * - dev-5
+     - d925d84
+     - global route; func ECO stopped (GRT-0703)
+     - +0.062 (after global route repair)
+     - 0.00
+     - +0.003
+     - not recorded
+     - not run
+     - not recorded

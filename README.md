@@ -75,7 +75,17 @@ compared the run with the committed `runs/signoff.csv` of run record-4 and
 passed all 22 items. Every own check passed, `check-floorplan` on the same
 build after the run. The whole run took 3 h 6 min.
 
-Open, none of them a miss:
+Release 1.2 (issue 17) is under way and not released. Commit d925d84 adds the
+flow changes: capture strips beside each SRAM's output pins, clock branches
+kept clear of the macros, one definition of the per-corner arrival procedures,
+`check-floorplan` in `make signoff`, and the last unload in
+`check-scan-shift`. Run dev-5 (run record dev-5) built it through global
+routing. Open misses of 1.2: the func ECO stops with GRT-0703 in its rebuffer
+chain removal, so dev-5 has no final database, record or release run; and the
+clk skew at the tree stage is 0.321 ns at slow, over `check-clock-tree`'s
+0.30 ns. The figures below are still release 1.1's.
+
+Open in release 1.1, none of them a miss:
 
 - The locked planned size of 62,000 cells is twice the requirements' estimate
   of about 31,000. The design synthesizes to 63,035 cells, which sign-off's
