@@ -457,3 +457,170 @@ proc clear_branches {} {
   }
   puts "Clear branches: $moved sinks moved to other nets, $removed drivers left without sinks removed, $copies driver copies, $still sinks still blocked"
 }
+
+# LEAF BALANCE
+# With the branches cleared, the leaves of a clock still come at different times:
+# on dev-5's tree stage clk's registers spread over 0.321 ns at slow, its leaves
+# from about 1.93 ns (east of the two-port stack) to 2.16 ns (beside bank 0's
+# capture strip and under driver copies). A leaf can only be made later, so
+# every leaf buffer whose earliest register comes more than the goal before the
+# clock's latest register gets a chain of buffers at its output, beside it: a
+# copy of the leaf that takes over its registers, then CTS_LEAF_DELAY_BUFFER
+# cells between the leaf and the copy. The net above the leaf keeps its pins
+# and so its route, and on extracted wires its extraction; the chain's nets are
+# a few um long. What a chain adds is measured from the leaf's input to the
+# output that drives the registers. Each leaf aims at the goal, but never so far
+# that its own latest register would come after the clock's latest. The first
+# round puts the copy on each early leaf, the second one delay buffer on those
+# still short of their aim, which measures what one adds; later rounds add what
+# each leaf still needs, to the nearest buffer. On dev-6's tree stage a
+# sg13g2_buf_2 between leaf and copy added 0.146 ns at slow.
+proc clock_register_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[[[$pin instance] cell] name] ni {sg13g2_slgcp_1 sg13g2_lgcp_1}} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# The leaf buffers of a clock, as a dict of driver instance to its registers'
+# earliest and latest arrival, and the clock's earliest and latest register
+# arrival
+proc leaf_arrivals {clock} {
+  set leaves {}
+  set latest -1e9
+  set earliest 1e9
+  foreach pin [clock_register_pins $clock] {
+    set time [arrival_at [get_full_name $pin]]
+    set latest [expr {max($latest, $time)}]
+    set earliest [expr {min($earliest, $time)}]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    # A leaf already delayed is found above its chain.
+    set leaf [$driver getInst]
+    while {[string match *leaf_delay_* [$leaf getName]]} {
+      set leaf [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+    }
+    if {[dict exists $leaves $leaf]} {
+      lassign [dict get $leaves $leaf] early late
+      dict set leaves $leaf [list [expr {min($early, $time)}] [expr {max($late, $time)}]]
+    } else {
+      dict set leaves $leaf [list $time $time]
+    }
+  }
+  return [list $leaves $latest $earliest]
+}
+
+# The delay buffers after a leaf, in signal order
+proc leaf_chain {leaf} {
+  set chain {}
+  set net [[$leaf findITerm X] getNet]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || ![string match *leaf_delay_* [[[lindex $loads 0] getInst] getName]]} break
+    set inst [[lindex $loads 0] getInst]
+    lappend chain $inst
+    set net [[$inst findITerm X] getNet]
+  }
+  return $chain
+}
+
+# The delay from a leaf's input to the output that drives its registers
+proc leaf_delay {leaf} {
+  set last [lindex [list $leaf {*}[leaf_chain $leaf]] end]
+  return [expr {[arrival_at [$last getName]/X] - [arrival_at [$leaf getName]/A]}]
+}
+
+# update is the command that brings the timing up to date after an edit, and
+# prefix starts the names of the buffers added.
+proc balance_leaves {clock goal update prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tolerance $::env(CTS_LEAF_TOLERANCE)
+  eval $update
+  lassign [leaf_arrivals $clock] leaves latest earliest
+  set aims {}
+  dict for {leaf times} $leaves {
+    lassign $times first last
+    set room [expr {$latest - $last}]
+    set aim [expr {min($latest - $goal - $first, $room)}]
+    if {$latest - $goal - $first > $tolerance && $aim > $tolerance} {
+      dict set aims $leaf [list $aim $room [leaf_delay $leaf]]
+    }
+  }
+  puts [format "Leaf balance %s: %d leaves, registers from %.3f to %.3f ns (%.3f ns apart), %d leaves more than %.3f ns early" \
+    $clock [dict size $leaves] $earliest $latest [expr {$latest - $earliest}] [dict size $aims] $goal]
+  set step 0.0
+  set added 0
+  for {set round 0} {$round < 5 && [dict size $aims]} {incr round} {
+    set edits {}
+    dict for {leaf entry} $aims {
+      lassign $entry aim room base
+      set chain [leaf_chain $leaf]
+      set now [expr {[leaf_delay $leaf] - $base}]
+      set output [[$leaf findITerm X] getNet]
+      lassign [$leaf getLocation] x y
+      set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      if {![llength $chain]} {
+        # The copy takes every load of the leaf and adds somewhat less than the
+        # leaf's own delay, since the leaf then drives the copy alone, so a leaf
+        # gets one only where its room is at least half that delay. Leaving out
+        # the leaves whose aim was under a third of it as well kept 59 of 793
+        # copies on dev-6's tree stage and left 0.254 ns of skew against 0.220.
+        if {$room < $base / 2} continue
+        set loads [get_pins -of_objects [get_nets [$output getName]] -filter "direction == input"]
+        insert_buffer -buffer_cell [[$leaf getMaster] getName] -net [$output getName] -load_pins $loads \
+          -location $location -buffer_name ${prefix}leaf_delay_$added -net_name ${prefix}leaf_delay_net_$added
+        incr added
+        dict set edits $leaf 1
+        continue
+      }
+      set count [expr {$step > 0 ? int(($aim - $now) / $step + 0.5) : ($aim - $now > $tolerance)}]
+      if {$step > 0 && $now + $count * $step > $room} {
+        incr count -1
+      }
+      for {set link 0} {$link < $count} {incr link} {
+        insert_buffer -buffer_cell $::env(CTS_LEAF_DELAY_BUFFER) -net [[$leaf findITerm X] getNet] getName] \
+          -load_pins [get_pins [[lindex [leaf_chain $leaf] 0] getName]/A] \
+          -location $location -buffer_name ${prefix}leaf_delay_$added -net_name ${prefix}leaf_delay_net_$added
+        incr added
+      }
+      if {$count > 0} {
+        dict set edits $leaf $count
+      }
+    }
+    if {![dict size $edits]} break
+    set before [dict map {leaf count} $edits {expr {[leaf_delay $leaf] - [lindex [dict get $aims $leaf] 2]}}]
+    eval $update
+    # What one delay buffer adds, from the leaves that got only those this round
+    set gains {}
+    dict for {leaf count} $edits {
+      set chain [llength [leaf_chain $leaf]]
+      if {$chain > $count} {
+        lappend gains [expr {([leaf_delay $leaf] - [lindex [dict get $aims $leaf] 2] - [dict get $before $leaf]) / $count}]
+      }
+    }
+    if {[llength $gains]} {
+      set step [expr {[tcl::mathop::+ {*}$gains] / [llength $gains]}]
+      if {$step <= 0} {
+        fail "leaf delay buffers add no delay"
+      }
+    }
+    puts [format "Leaf balance %s round %d: %d leaves edited, %d buffers in all, %.3f ns a delay buffer" \
+      $clock $round [dict size $edits] $added $step]
+  }
+  set misses 0
+  dict for {leaf entry} $aims {
+    lassign $entry aim room base
+    if {$step > 0 && abs([leaf_delay $leaf] - $base - $aim) > $step} {
+      incr misses
+    }
+  }
+  lassign [leaf_arrivals $clock] leaves after_latest after_earliest
+  puts [format "Leaf balance %s: %d buffers on %d leaves, %d leaves more than a delay buffer from their aim; registers now from %.3f to %.3f ns (%.3f ns apart)" \
+    $clock $added [dict size $aims] $misses $after_earliest $after_latest [expr {$after_latest - $after_earliest}]]
+}

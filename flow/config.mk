@@ -130,6 +130,12 @@ export CTS_BRANCH_TRIALS = 8
 # Copies of a driver are tried with every wire estimated again, about 25 s a
 # trial, so fewer.
 export CTS_COPY_TRIALS = 3
+# clk's leaves are delayed to within this skew (ns) at slow, by a copy of the leaf
+# and then delay buffers (a sg13g2_buf_2 added 0.146 ns on dev-6's tree stage);
+# a leaf within the tolerance of its aim is left alone.
+export CTS_LEAF_SKEW = 0.20
+export CTS_LEAF_TOLERANCE = 0.02
+export CTS_LEAF_DELAY_BUFFER = sg13g2_buf_2
 export CTS_SETUP_MARGIN = 0.05
 # The SRAM inputs need up to 1.05 ns of hold, so hold repair may add many delay cells.
 export HOLD_MARGIN = 0.05
@@ -155,6 +161,8 @@ export ECO_HOLD_MARGIN = 0.05
 # SRAM clock pins more than this early against their registers at every corner
 # get up to ECO_SRAM_DELAYS buffers in their own clock chain. Read ports may stay
 # up to ECO_SRAM_EARLY early, within the clock-tree check's 0.10 ns.
+# clk's leaves are delayed once more on extracted wires, to within this skew (ns).
+export ECO_LEAF_SKEW = 0.20
 export ECO_SRAM_TOLERANCE = 0.05
 export ECO_SRAM_EARLY = 0.07
 export ECO_SRAM_DELAYS = 6

@@ -91,6 +91,11 @@ puts "Registers on trunk nets moved onto $trunk_leaves new leaves"
 # round a macro (see clear_branches).
 clear_branches
 
+# LEAF BALANCE
+# clk's early leaves are delayed to within CTS_LEAF_SKEW of its latest register
+# (see balance_leaves). The SRAM clock pins and the trees' balance follow.
+balance_leaves clk $::env(CTS_LEAF_SKEW) estimate_all ""
+
 # SRAM CLOCK PINS
 # Each pin gets a buffer of its own that drives the pin alone. On record-3 the
 # buffers stood at the pins and hung on nets whose drivers lay 340 to 770 um
@@ -148,6 +153,9 @@ set tree_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} continue
   if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  # A leaf's delay chain takes no other load.
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}}]
+  if {[lsearch -glob $loads *leaf_delay_*] >= 0} continue
   dict lappend tree_nets [clock_root $net] $net
 }
 

@@ -16,6 +16,13 @@ report_stage eco_before
 set record [record_connections]
 global_route -start_incremental
 
+# CLOCK LEAF TRIM
+# The tree stage balanced clk's leaves on estimated wires. Routing moves them
+# apart again, so early leaves get buffers once more, now on extracted wires
+# (see balance_leaves), before the SRAM pins are trimmed to their registers.
+source $::env(FLOW_DIR)/clock_routes.tcl
+balance_leaves clk $::env(ECO_LEAF_SKEW) {sta::find_timing_cmd 0} eco_
+
 # SRAM CLOCK TRIM
 # After routing, the register trees' far branches come later than the tree
 # stage estimated (on record-4 the leaf buffers of one level-5 net that runs
@@ -95,7 +102,8 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
 # SETUP
 set repair_options [list -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION) -skip_gate_cloning]
 repair_timing {*}$repair_options -repair_tns $::env(REPAIR_TNS)
-remove_rebuffer_chains $repair_options
+# Chains left by earlier stages are routed and stay (see remove_rebuffer_chains).
+remove_rebuffer_chains $repair_options [lindex $record 0]
 
 # HOLD, REROUTE AND CHECKS
 repair_hold_and_reroute $record eco

@@ -22,17 +22,25 @@ proc report_stage {stage} {
 # REBUFFER CHAINS
 # repair_timing can string dozens of buffers in series on one path and then fail
 # on it. Such chains are taken out and the paths repaired again without buffering.
-proc remove_rebuffer_chains {repair_options} {
+# A chain with a buffer among the instances of the dict kept stays: on a routed
+# database the global router could not join the routes of a removed buffer's
+# two nets (GRT-0703 in dev-5's ECO, on a chain left by the routing stage).
+proc remove_rebuffer_chains {repair_options {kept {}}} {
   set chained {}
+  set left 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match rebuffer* [$inst getName]]} continue
     set driver [[[$inst findITerm A] getNet] getFirstOutput]
     if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+      if {[dict exists $kept $inst] || [dict exists $kept [$driver getInst]]} {
+        incr left
+        continue
+      }
       lappend chained [$inst getName] [[$driver getInst] getName]
     }
   }
   set chained [lsort -unique $chained]
-  puts "Buffers in rebuffer chains: [llength $chained]"
+  puts "Buffers in rebuffer chains: [llength $chained], and $left links of earlier chains kept"
   if {[llength $chained]} {
     remove_buffers {*}$chained
     repair_timing {*}$repair_options -skip_buffering
