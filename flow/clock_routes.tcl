@@ -475,12 +475,14 @@ proc clear_branches {} {
 # still short of their aim, which measures what one adds; later rounds add what
 # each leaf still needs, to the nearest buffer. On dev-6's tree stage a
 # sg13g2_buf_2 between leaf and copy added 0.146 ns at slow.
+# The clock pins of a clock's registers, without the clock gates and the SRAMs,
+# whose pins the tree stage and the ECO place by their own rules
 proc clock_register_pins {clock} {
   set pins {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    if {[[[$pin instance] cell] name] ni {sg13g2_slgcp_1 sg13g2_lgcp_1}} {
-      lappend pins $pin
-    }
+    if {[[[$pin instance] cell] name] in {sg13g2_slgcp_1 sg13g2_lgcp_1}} continue
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    lappend pins $pin
   }
   return $pins
 }
@@ -623,4 +625,43 @@ proc balance_leaves {clock goal update prefix} {
   lassign [leaf_arrivals $clock] leaves after_latest after_earliest
   puts [format "Leaf balance %s: %d buffers on %d leaves, %d leaves more than a delay buffer from their aim; registers now from %.3f to %.3f ns (%.3f ns apart)" \
     $clock $added [dict size $aims] $misses $after_earliest $after_latest [expr {$after_latest - $after_earliest}]]
+}
+
+# TREE BALANCE ON EXTRACTED WIRES
+# Delayed leaves make clk's mean later, while axi_aclk's tree is not touched. On
+# d925d84's routed database the ECO's leaf trim left the trees 0.122 ns apart at
+# slow, over the clock-tree check's 0.10 ns. So axi_aclk gets buffers at its
+# port, one at a time while the trees come nearer, until they are within
+# CTS_BALANCE_TOLERANCE.
+proc rebalance_trees {} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm axi_aclk]
+  sta::find_timing_cmd 0
+  set lead [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_aclk slow]}]
+  puts [format "Tree balance on extracted wires: clk mean minus axi_aclk mean %+.3f ns at slow" $lead]
+  for {set count 0} {$count < 8 && $lead > $::env(CTS_BALANCE_TOLERANCE)} {incr count} {
+    set loads [lmap iterm [[$port getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      fail "axi_aclk's port net has [llength $loads] loads, expected its first balance buffer"
+    }
+    set first [[lindex $loads 0] getInst]
+    lassign [$first getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [[$port getNet] getName] \
+      -load_pins [get_pins [$first getName]/A] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name axi_aclk_rebalance_$count -net_name axi_aclk_rebalance_net_$count
+    set added [[[[$first findITerm A] getNet] getFirstOutput] getInst]
+    if {![string match axi_aclk_rebalance_* [$added getName]]} {
+      fail "no rebalance buffer found at [$first getName]/A"
+    }
+    sta::find_timing_cmd 0
+    set trial [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_aclk slow]}]
+    if {abs($trial) >= abs($lead)} {
+      remove_buffers [$added getName]
+      puts [format "Tree balance: %s taken out again, it left the trees %+.3f ns apart" [$added getName] $trial]
+      break
+    }
+    set lead $trial
+    puts [format "Tree balance: %s added, trees %+.3f ns apart at slow" [$added getName] $lead]
+  }
 }

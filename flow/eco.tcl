@@ -22,6 +22,7 @@ global_route -start_incremental
 # (see balance_leaves), before the SRAM pins are trimmed to their registers.
 source $::env(FLOW_DIR)/clock_routes.tcl
 balance_leaves clk $::env(ECO_LEAF_SKEW) {sta::find_timing_cmd 0} eco_
+rebalance_trees
 
 # SRAM CLOCK TRIM
 # After routing, the register trees' far branches come later than the tree
