@@ -7,10 +7,12 @@ results to the statistics block on its east edge, and has the register port,
 clocks, resets and scan on its south edge. Its ports and registers are in the
 interface document, and its function and timing plan in the specification.
 
-These notes describe release 1.1 (commit ab96a1c), whose pins and scan
-chains differ from 1.0. Figures marked release-3 come from the final database
-of run release-3, the release run of 1.1, and figures marked release-2 from
-the 1.0 release (RTL 9f6fe64, flow of fc990e2 and 58d7232).
+These notes describe release 1.2 (commit cb703fd), whose pins are 1.1's and
+whose scan chains, like 1.1's, differ from 1.0. Figures marked release-4 come
+from the final database of run release-4, the release run of 1.2; figures
+marked release-3 from run release-3, the release run of 1.1 (commit
+ab96a1c), where 1.2 did not measure them again; and figures marked release-2
+from the 1.0 release (RTL 9f6fe64, flow of fc990e2 and 58d7232).
 
 Pins
 ----
@@ -22,7 +24,7 @@ layer's minimum width, one routing track apart. ``axi_aclk`` and ``clk`` have
 a free track on either side, because the clock tree routes their nets at
 double spacing, so they are 0.96 um apart. Coordinates are pin centres from
 the die's lower-left corner, as built in release-3 and read back from its
-abstract.
+abstract; release 1.2 keeps them.
 
 .. list-table::
    :header-rows: 1
@@ -67,16 +69,16 @@ Clocks
    * - port
      - mode func
      - mode shift
-     - mean register arrival, release-3, slow / fast
+     - mean register arrival, release-4, slow / fast
    * - ``clk``
      - 115 MHz (8.696 ns)
      - 25 MHz scan clock
-     - 1.923 / 0.844 ns
+     - 2.234 / 0.984 ns
    * - ``axi_aclk``
      - 57.5 MHz, divided from ``clk`` by the clock controller, rising with
        every other rising edge of ``clk``
      - the same 25 MHz scan clock, in phase with ``clk``
-     - 1.979 / 0.889 ns
+     - 2.218 / 1.008 ns
 
 The two clocks are timed together inside the block as related clocks, and the
 block has no synchronizer between them. The Liberty models cannot show the
@@ -89,10 +91,13 @@ two clocks, in mode shift too, where chain 0 crosses from ``axi_aclk`` to
 figure.
 
 The 100 ps assumes that the two trees inside the block also arrive together.
-In release-3, ``make check-clock-tree`` on the final database measured the
-``axi_aclk`` registers 0.057 ns after the ``clk`` registers at slow and
-0.045 ns after them at fast, within the check's 0.10 ns (release-2: 0.057 and
-0.045 ns).
+In release-4, ``make check-clock-tree`` on the final database measured the
+``axi_aclk`` registers 0.016 ns before the ``clk`` registers at slow and
+0.024 ns after them at fast, within the check's 0.10 ns (release-3:
+``axi_aclk`` 0.057 ns after ``clk`` at slow and 0.045 ns at fast). The
+``clk`` registers themselves spread over 0.247 ns at slow and 0.169 ns at
+fast (at most 0.30 ns at slow by the same check; release-3: 0.435 and
+0.279 ns).
 
 Coupling between the ``clk`` and ``axi_aclk`` pins and their nets inside the
 block is not analysed, since the block's sign-off does not time crosstalk. In
@@ -121,9 +126,9 @@ leaves free. The abstract blocks Metal1 to TopMetal1 from the south edge to
 y = 1,523.97 um, so only the north margin is open below TopMetal2.
 
 Of the chip's 3% (36 mV) static IR-drop limit per rail, the block keeps 2%
-(24 mV) and the chip grid above TopMetal1 gets 1%. In release-3 sign-off
-measured 0.71% (8.6 mV) on VDD and 0.06% on VSS inside the block at 72.97 mW
-on the workload frame (release-2: 0.68% and 0.05% at 73.4 mW).
+(24 mV) and the chip grid above TopMetal1 gets 1%. In release-4 sign-off
+measured 0.57% (6.8 mV) on VDD and 0.07% on VSS inside the block at 84.4 mW on the workload frame, of it
+33.7 mW in the clock network (release-3: 0.71% and 0.06% at 72.97 mW).
 
 Test
 ----
@@ -288,11 +293,26 @@ its own drivers.
 
 The models carry no on-chip variation, because ``write_timing_model`` leaves
 the block's derates out. Against the block's own derated timing, the slow
-model's setup, hold and clock-to-output arcs are short by up to 0.24 ns and
-the fast model's by up to 0.10 ns (release-3). The chip level must derate the
+model's setup, hold and clock-to-output arcs are short by up to 0.23 ns and
+the fast model's by up to 0.10 ns (release-4). The chip level must derate the
 models' arcs as it derates its own cells, or keep that margin. The models must
 also be timed with propagated clocks, since with ideal clocks the chip's timer
 takes the block's clock insertion off the clock-to-output arcs (on the
-AXI4-Lite outputs the ``axi_aclk`` insertion, 1.98 ns at slow in release-3). ``make check-views`` reads every view back with the
+AXI4-Lite outputs the ``axi_aclk`` insertion, 2.22 ns at slow in
+release-4). ``make check-views`` reads every view back with the
 kit in OpenROAD and holds each model's port arcs within 5 ps of the block's own
 timing of the same ports on the final database.
+
+Rebuilds
+--------
+
+A rebuild of the release commit on one machine gives the same views: run
+release-4 built every stage from synthesis and matched build dev-6 byte for
+byte at each stage (SPEF and DEF apart from their date line, the GDS apart
+from the dates in its header records). On other machines 1.1's flow differed
+at the clock tree stage, whose legalization mirrored one instance more or less
+(release-3 against record-4 and repeat-3); setup then moved by 0.012 ns and
+hold stayed at +0.050 ns, within the record check's bounds. 1.2's flow has not
+been built on another machine, so a chip team that rebuilds the block should
+compare its figures with the committed record (``make signoff`` does) rather
+than expect equal files.

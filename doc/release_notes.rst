@@ -7,6 +7,165 @@ hardened flat on IHP SG13G2 at 115 MHz with seven kit SRAMs on a die of
 document and the reference model make up the release. The integration notes
 describe the pins, clocks, supplies, test and views for the chip level.
 
+Release 1.2
+-----------
+
+Release 1.2 keeps the RTL frozen at 9f6fe64, the outline and 1.1's pin plan,
+and changes the flow where 1.1 lost setup margin and where its builds did not
+repeat.
+
+* SRAM read capture. Each SRAM's read capture registers, with the cells in
+  front of them, are placed in a strip beside the macro's output pins, found
+  from the pin edge by query. In 1.1 bank 1's sat 381 um from its pins on
+  average and its read was the worst path (+0.107 ns); they now sit 20 um
+  away, and that read has +0.992 ns on the final database. Every read port's
+  registers are 14 to 27 um from its pins on average and at most.
+* Clock branches. No clock tree net has to run round a macro: a sink that its
+  driver reaches only round a macro moves to another net of its branch, or
+  gets a copy of its driver placed where both are reached clear. In 1.1 a
+  level-5 net of the ``clk`` tree ran round the two-port stack and its leaves
+  came 0.2 ns late.
+* Clock leaves. Every ``clk`` leaf buffer whose registers come more than
+  0.20 ns before the latest gets a copy of itself and delay buffers, at the
+  tree stage and again in the func ECO on extracted wires, where ``axi_aclk``
+  follows with a buffer at its port if the trees have moved apart. The ``clk``
+  skew at slow on the final database is 0.247 ns (1.1: 0.435 ns).
+* Func ECO. Rebuffer chains left by earlier stages stay; removing them on the
+  routed database stopped the global router.
+* Checks. ``check-floorplan`` holds the capture distances at placement and
+  runs in ``make signoff``; ``check-clock-tree`` holds them on the final
+  database with the ``clk`` skew at slow (at most 0.30 ns) and prints the
+  tree stage's skew beside it; ``check-scan-shift`` unloads its last load.
+  The per-corner arrival procedures of the tree stage and the ECO have one
+  definition.
+
+Release commit
+~~~~~~~~~~~~~~
+
+Release 1.2 is commit cb703fd. Its flow is that of commit 459cb84 (with
+d925d84 and e6ec42e before it), and cb703fd adds the record that
+``make record`` wrote on run dev-6 (record-5). The commits after cb703fd add
+only the release run's record and documents. Releases 1.1 (ab96a1c) and 1.0
+(a570cfd) stay buildable from their commits.
+
+The flow changed from 1.1 because its run records named two causes of its
+setup loss, the capture registers far from bank 1's pins and the late ``clk``
+branch round the two-port stack, and because two builds of one commit came
+out different. The leaf balance came from run dev-5, whose tree stage, with
+the branches cleared, still spread the ``clk`` registers over 0.321 ns.
+
+Sign-off run
+~~~~~~~~~~~~
+
+Run release-4 ran ``make signoff`` in a fresh clone of commit cb703fd with an
+empty build folder, not resumed. The complete
+``signoff run signoff/geneva_evm.toml --release`` gave SIGNOFF PASS with
+nothing open (31 checks passed, ``frozen``, ``rebuilt`` and ``levels`` not
+applicable). Its record check compared the run's figures with the committed
+``runs/signoff.csv``, written by ``make record``'s checks on build dev-6
+(record-5), and passed all 22 items. Every own check passed,
+``check-floorplan`` among them, in the release run itself. The whole run took
+1 h 48 min.
+
+Every stage of release-4 gave the same output as dev-6, byte for byte (SPEF
+and DEF apart from their date line, the GDS apart from the dates in its header
+records), from the synthesized netlist to the views: on one machine the flow
+repeats exactly at its pinned thread count. 1.1's flow, rebuilt on the same
+machine (run record repeat-3), came out as record-4 did, not as release-3: the
+same mirror count in the tree stage, the same number of nets rerouted by the
+ECO, and sign-off's setup and hold to the last digit. So 1.1's difference came
+from the machine.
+
+Figures, 1.1 against 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1, release-3
+     - 1.2, release-4
+   * - setup, worst slack, slow corner, mode func
+     - +0.107 ns
+     - +0.662 ns
+   * - hold, worst slack, fast corner, both modes
+     - +0.050 ns
+     - +0.048 ns
+   * - setup, mode shift, slow corner
+     - +25.766 ns
+     - +25.688 ns
+   * - worst setup path
+     - bank 1 ``A_DOUT[61]`` to ``capture[189]``
+     - bin lane ``clone_modulation_q[1]`` to ``clone_error_q[44]``; bank 1's
+       read now +0.992 ns
+   * - SRAM capture registers from their pins, mean / largest
+     - 38 to 413 um / 107 to 993 um by SRAM, bank 1 413 / 899 um
+       (release-3's placement)
+     - 14 to 27 um / 14 to 27 um by SRAM, at placement and on the final
+       database
+   * - ``clk`` skew, slow / fast, final database
+     - 0.435 / 0.279 ns
+     - 0.247 / 0.169 ns
+   * - ``clk`` skew at the tree stage, slow / fast
+     - 0.176 ns at slow
+     - 0.215 / 0.185 ns
+   * - power, workload frame
+     - 72.97 mW
+     - 84.4 mW
+   * - of it, clock network
+     - 22.4 mW (repeat-3, a rebuild of ab96a1c)
+     - 33.7 mW
+   * - static IR drop on VDD
+     - 0.71% (8.6 mV)
+     - 0.57% (6.8 mV)
+   * - standard-cell area in the final layout
+     - 1,185,311 um2
+     - 1,237,400 um2
+   * - wire length
+     - 3.350 m
+     - 3.445 m
+   * - SRAM clock pins against their registers, slow / fast
+     - +0.056 / -0.037 ns worst
+     - -0.079 / -0.041 ns worst
+   * - trees apart, slow and fast
+     - 0.057 and 0.045 ns
+     - 0.016 and 0.024 ns
+   * - frame time N = 64, result latency
+     - 14,528 cycles, 10 cycles
+     - 14,528 cycles, 10 cycles
+
+The setup margin grew by 0.555 ns: bank 1's read lost its two wire buffers
+and 0.34 ns with them, and the registers that clocked up to 0.37 ns late
+behind the branch round the stack now clock with the rest. The price is in
+the clock network: 1,645 leaf-balance buffers, which take the clock network
+from 22.4 to 33.7 mW and the cell area up by 52,000 um2.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The leaf balance lifts most ``clk`` leaves toward the latest ones, which
+  hang below one long level-3 net of the cleared tree. Mending that net
+  should need far fewer buffers and less clock power; it is left for a later
+  release.
+- The SRAMs' BIST inputs are tied off inside the block, so the memories have
+  no test access from outside and scan does not test them.
+- The chip level must deliver ``clk`` and ``axi_aclk`` within 100 ps of each
+  other at every corner, in both modes, because the Liberty models do not show
+  the paths between the two domains. Inside the block the trees arrive within
+  0.03 ns.
+- The Liberty models carry no on-chip variation, and must be timed with
+  propagated clocks (integration notes, Views).
+- Three mutants survive, and none of them can be seen at the ports: the lane's
+  clock-gate enable held at 1, the reset of the register file's write-strobe
+  register removed, and the divider's restart condition held at 0 for its
+  quotient bin.
+
+Listed misses
+~~~~~~~~~~~~~
+
+None. ``signoff/pending`` is empty, and no target of the specification or of
+the own checks misses.
+
 Release 1.1
 -----------
 

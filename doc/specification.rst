@@ -767,6 +767,21 @@ groups follow the data flow.
 * The scan ports as their own group on the south edge, 20 um west of the
   AXI4-Lite group.
 
+SRAM capture and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM's read capture registers (stage E1), with the cells in front of
+them, stand in a strip along the macro's output pin edge: at most 100 um from
+the pins on average and none beyond 200 um, at placement and on the final
+database. Each SRAM clock pin hangs on a buffer of its own, on the tree level
+of its registers, within 0.10 ns of their mean arrival. No clock tree net runs
+round a macro: each sink is reached from its driver with at most 100 um of
+wire round the macros. The ``clk`` leaves are balanced so that the registers
+come within 0.20 ns of the latest at the slow corner, at the tree stage and
+again on the routed database; the ``clk`` skew at slow is at most 0.30 ns on
+the final database, and the two trees' means stay within 0.10 ns of each
+other.
+
 Port budgets
 ~~~~~~~~~~~~
 

@@ -171,3 +171,30 @@ area without the SRAMs.
      - not recorded
      - not run
      - not recorded
+   * - dev-6
+     - 168e212 to placement, e6ec42e tree stage, 459cb84 from routing (flow of release 1.2)
+     - GDS, views and ``make record``'s checks (record-5)
+     - +0.662 (sign-off slack, record run)
+     - 0.00
+     - +0.048 fast (sign-off slack, record run)
+     - 0
+     - 0 (router); sign-off DRC passed on the build
+     - 1,237,400
+   * - repeat-3
+     - ab96a1c (release 1.1) on this session's machine
+     - GDS, then sign-off's power and slack checks
+     - +0.119 (sign-off slack)
+     - 0.00
+     - +0.050 (sign-off slack)
+     - 0
+     - 0 (router)
+     - not recorded
+   * - release-4
+     - cb703fd (release 1.2; flow of 459cb84, RTL 9f6fe64)
+     - GDS, views, own checks and a complete sign-off run with the release bars, from a clean checkout; every stage equal to dev-6's
+     - func +0.662, shift +25.688 (sign-off)
+     - 0.00
+     - func +0.168 slow, +0.048 fast; shift +0.168 slow, +0.048 fast (sign-off)
+     - 0
+     - 0
+     - 1,237,404
