@@ -227,5 +227,5 @@ performance report after it::
 The first pair of clock-tree lines is the tree stage's database, the second
 the final database. The views check found the models' port arcs within
 1.1 ps of the block's own timing at both corners. The performance record of
-this run is ``perf-release-4.rst`` (frame time 14,528 cycles at N = 64,
+this run is perf-release-4 (frame time 14,528 cycles at N = 64,
 latency 10 cycles in all 108,270 results, 84.42 mW).
