@@ -99,6 +99,14 @@ Open in release 1.2, none of them a miss:
   should need far fewer buffers; it is left for a later release.
 - The func ECO routes 5,835 nets again (1.1: 307 to 317), since the leaf trim's
   buffers are legalized among the placed cells and move their neighbours.
+- The leaf balance works in coarse steps (a copy of the leaf adds a buffer
+  stage, 0.104 ns on the leaf of the worst setup path, a sg13g2_buf_2
+  0.146 ns), and the first delay buffer that a leaf
+  gets on the routed database is not held to the leaf's room, so it could
+  carry a leaf past the latest register. Release-4's final database shows no
+  such leaf (clk skew 0.247 ns, latest register as before the trim), but the
+  procedure does not rule it out.
+- 1.2's flow has been built on one machine only (Status).
 - The locked planned size of 62,000 cells is twice the requirements' estimate
   of about 31,000. The design synthesizes to 63,035 cells, which sign-off's
   size check holds to 1.5 times the lock and passes, so no pending row stands
