@@ -100,8 +100,8 @@ Open in release 1.2, none of them a miss:
 - The func ECO routes 5,835 nets again (1.1: 307 to 317), since the leaf trim's
   buffers are legalized among the placed cells and move their neighbours.
 - The leaf balance works in coarse steps (a copy of the leaf adds a buffer
-  stage, 0.104 ns on the leaf of the worst setup path, a sg13g2_buf_2
-  0.146 ns), and the first delay buffer that a leaf
+  stage, 0.104 ns for the copy on the core reset synchronizer's leaf; a
+  sg13g2_buf_2 0.146 ns), and the first delay buffer that a leaf
   gets on the routed database is not held to the leaf's room, so it could
   carry a leaf past the latest register. Release-4's final database shows no
   such leaf (clk skew 0.247 ns, latest register as before the trim), but the
