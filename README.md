@@ -104,8 +104,8 @@ Open in release 1.2, none of them a miss:
   sg13g2_buf_2 0.146 ns), and the first delay buffer that a leaf
   gets on the routed database is not held to the leaf's room, so it could
   carry a leaf past the latest register. Release-4's final database shows no
-  such leaf (clk skew 0.247 ns, latest register as before the trim), but the
-  procedure does not rule it out.
+  such leaf (clk skew 0.247 ns; by the trim's own reading the latest register
+  stayed at 2.342 ns), but the procedure does not rule it out.
 - 1.2's flow has been built on one machine only (Status).
 - The locked planned size of 62,000 cells is twice the requirements' estimate
   of about 31,000. The design synthesizes to 63,035 cells, which sign-off's
