@@ -14,7 +14,7 @@ WORKLOAD_RUN = "test=workload"
 
 # T(N) terms (specification, Sizes and margins, Frame time)
 FFT_DRAIN = 80
-TRAINING_END = {1: (1940, 1956), 0: (1876, 1876)}
+TRAINING_END = {1: (1940, 1956), 0: (1860, 1876)}
 AFTER_PASS_ONE = 14 + 872 + 10
 
 FRAME_FIELDS = ("frame_symbols", "frame_skip_signal", "frame_idle_cycles", "frame_cycles")
@@ -247,7 +247,7 @@ def record(options, runs, rows, misses, latency, results, power):
             WORKLOAD_RUN, workload["symbols"], workload["rtl"], workload["final"], FRAME_LIMIT))
     lines += paragraph(
         "Every frame is held to the specification's frame time T(N), in which the training divide "
-        "ends 1,940 to 1,956 cycles after the first sample (1,876 without SIGNAL). A frame whose "
+        "ends 1,940 to 1,956 cycles after the first sample (1,860 to 1,876 without SIGNAL). A frame whose "
         "samples came with idle cycles may take those cycles longer.")
     lines += table(["run", "frame", "N", "SIGNAL", "idle input cycles", "T(N)", "RTL", "final netlist", "result"],
                    [[r["run"], r["case"], r["symbols"], r["signal"], r["idle"], r["formula"], r["rtl"], r["final"],

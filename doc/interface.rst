@@ -161,7 +161,7 @@ Ports
      - in
      - 8
      -
-     - scan chain inputs, chain 7 on ``axi_aclk``
+     - scan chain inputs, chain 0 begins on ``axi_aclk``
    * - ``scan_out``
      - out
      - 8
@@ -179,8 +179,8 @@ A sample is accepted on a rising edge of ``clk`` where ``s_axis_tvalid`` and
   without TUSER are discarded. A sample with TUSER starts a frame.
 * During the input phase ``s_axis_tready`` stays high until the last sample of
   the frame is accepted, then falls until the frame is done.
-* With CTRL.HOLD set, ``s_axis_tready`` stays low after a frame until
-  software clears STATUS.DONE.
+* In idle, ``s_axis_tready`` is low while CTRL.HOLD and STATUS.DONE are both
+  1, so with HOLD set no frame starts until software clears DONE.
 * TUSER on a sample of the input phase abandons the frame, sets
   STATUS.RESTARTED, and starts a new frame with that sample. The training
   divide of the old frame is cancelled and every counter and first-write flag
@@ -195,7 +195,7 @@ frame-buffer words: bin k then bin k + 32 for k = 0 to 31, skipping null bins
 (52 results a symbol). ``res_read`` marks each result's read slot exactly
 10 cycles ahead of its ``res_valid``. There is no backpressure. Outside pass
 two, ``res_valid`` and ``res_read`` are low and ``res_data``, ``res_bin`` and
-``res_symbol`` hold their last values.
+``res_symbol`` hold their last values, and a core reset clears them to 0.
 
 Registers
 ---------
@@ -284,16 +284,20 @@ reads back the value written. MODULATION is 0 BPSK, 1 QPSK, 2 16-QAM,
 3 64-QAM. The setup is latched at frame start, so writes during a frame apply
 to the next one.
 
-BUSY is high from frame start to DONE. CORE_RESET is high while the core domain
-is in reset. DONE, RESTARTED and OVERFLOW, the frame sums and EXPONENT live in
-the core domain and read 0 during a core reset. The frame sums and EXPONENT
-are stable while BUSY is low; during a frame they read their current value.
+BUSY is high from frame start to DONE, which is set at the fifth ``clk`` edge
+after the frame's last ``res_valid``. CORE_RESET is high while the core domain
+is in reset. The block raises CORE_RESET at the second ``clk`` edge that
+samples ``rst_n`` low and lowers it at the third edge that samples it high.
+DONE, RESTARTED and OVERFLOW, the frame sums and EXPONENT live in the core
+domain and read 0 during a core reset. The frame sums and EXPONENT are stable
+while BUSY is low; during a frame they read their current value.
 
 Windows read the SRAMs and return their contents for used bins and 0 for null
 bins. A window read while BUSY or CORE_RESET is high returns SLVERR and touches
-no SRAM. The per-bin error energies and averaged coefficients are those of the
-last frame that finished pass two; the training coefficients are those of the
-last frame whose training divide finished.
+no SRAM. The training coefficients are those of the last training divide, the
+averaged coefficients those of the last averaged divide and the per-bin error
+energies those of the last pass two. A divide or pass two cut by a restart or a
+core reset leaves its window partly rewritten.
 
 An address that is not listed returns SLVERR, for reads and writes. A write to
 a read-only register is ignored with OKAY. A write of STATUS while the core is
@@ -302,12 +306,18 @@ in reset returns SLVERR and clears nothing.
 Where requests meet
 -------------------
 
-* A read and a write may be accepted in the same cycle. A read of STATUS in the
-  cycle that a write to it is accepted returns the value before the clear.
-* A W1C write of DONE in the same ``clk`` cycle as the core sets DONE leaves
-  DONE set; the set wins. The same holds for RESTARTED and OVERFLOW.
+* A write takes effect at the ``axi_aclk`` edge after the one that accepts the
+  later of its address and data, which is the edge that raises ``bvalid``. A
+  frame whose TUSER sample is accepted after that edge takes the new setup. A
+  W1C write clears a bit that was set at that edge or earlier, and a bit set at
+  a later ``clk`` edge stays set.
+* A read and a write may be accepted in the same cycle. A read returns the
+  value that its register holds in the ``clk`` cycle before the ``axi_aclk``
+  edge that follows the read's acceptance, so a read accepted together with a
+  write to the same register returns the value before the write. A window read
+  ends with SLVERR if BUSY or CORE_RESET is high in that cycle.
 * Write address and data may arrive in either order; the write is performed
-  when both have been accepted. One write and one read are outstanding at most.
+  once both have been accepted. One write and one read are outstanding at most.
 * A window read that is waiting for its reply when BUSY rises ends with
   SLVERR, because the estimator serves no request during a frame. A reply that
   arrives in the same cycle is taken instead.

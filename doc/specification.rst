@@ -645,7 +645,7 @@ sample to the edge that raises the last ``res_valid``.
      - 80
      - FFT latency, write packing and the stored flag, up to the first pass-one slot
    * - T_train
-     - 1,940 to 1,956 (1,876 without SIGNAL)
+     - 1,940 to 1,956 (1,860 to 1,876 without SIGNAL)
      - first sample to the first pass-one slot when the training divide ends last
    * - P1
      - 0
