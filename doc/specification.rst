@@ -342,6 +342,13 @@ In pass two each used bin produces one result east and adds to three sums:
 STATUS.OVERFLOW is set when an addition would carry either frame sum past
 2^40 - 1. A sum that reaches 2^40 - 1 exactly does not set it.
 
+Each frame sum is added in two 20-bit halves on consecutive edges, the high
+half one edge after the low half. The register file reads a sum in any cycle
+and always gets a value that the sum has held: while a high half is pending it
+reads that high half with the low half from before the add, and otherwise the
+sum itself, which clears at frame start and goes to 2^40 - 1 at saturation in
+one edge.
+
 The first write of each region in a frame replaces the stored word, so no
 clearing sweep is needed. A bin recurs every 64 slots, and the
 read-modify-write distance of the sums memory is shorter than that. Each half
@@ -820,6 +827,13 @@ RTL freeze
 The RTL is frozen at commit 9f6fe64, and the outline above is fixed to it. From
 then on an RTL change needs a reason from a report, a review or a failing test,
 recorded with the change.
+
+One change has been made since, in the bin lane's frame sums: the register
+file reads each sum whole during a frame (Bin lane). Its reason is a failing
+test: in the bench run ``test=short``, reads of ERROR_ENERGY_LO and
+REFERENCE_ENERGY_LO during the four-symbol frame must each be a partial sum of
+the frame's results, and without the change a read of the error energy
+returned the new low half of a sum with its old high half.
 
 Reference model
 ---------------

@@ -790,6 +790,12 @@ module evm_bin_lane #(
   // add. Saturation holds until frame_start, which matches a sum that stops at
   // 2^40 - 1 because every addend is positive. Sum 0 is the error energy and
   // sum 1 the reference energy.
+  //
+  // The register file reads a sum in any cycle. While a high half is pending
+  // (high_add without saturation), it reads the high half with the low half of
+  // one edge earlier (read_low), so every read is a sum that the register has
+  // held. Otherwise it reads the register itself: at frame_start both halves
+  // clear together, and at saturation both go to all ones together.
   logic             measure;
   logic [1:0][31:0] addend;
   logic [1:0][39:0] total;
@@ -800,6 +806,8 @@ module evm_bin_lane #(
   logic [1:0][20:0] low_total;
   logic [1:0][20:0] high_total;
   logic [1:0]       passed;
+  logic [1:0][19:0] read_low;
+  logic [1:0]       split;
 
   assign measure = tag[11].used & tag[11].pass_two;
   assign addend[0] = acc_error;
@@ -894,7 +902,20 @@ module evm_bin_lane #(
     end
   end
 
-  assign error_energy = total[0];
-  assign reference_energy = total[1];
+  // read_low needs no clear: it is read only while a high half is pending, and
+  // then holds the low half of the edge before the last low add.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      read_low <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        read_low[k] <= total[k][19:0];
+      end
+    end
+  end
+
+  assign split = high_add & ~saturated;
+  assign error_energy = split[0] ? {total[0][39:20], read_low[0]} : total[0];
+  assign reference_energy = split[1] ? {total[1][39:20], read_low[1]} : total[1];
 
 endmodule

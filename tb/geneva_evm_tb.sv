@@ -925,6 +925,88 @@ module geneva_evm_tb;
     clear_status();
   endtask
 
+  // FRAME SUMS DURING A FRAME
+  // From the frame's first result until a read of STATUS shows BUSY low, ERROR_ENERGY_LO and
+  // REFERENCE_ENERGY_LO are read back to back. A frame sum reads its current value during a frame
+  // (interface, Registers), which is a sum that the register has held: the sum over the frame's
+  // first j results (specification, pass two). Each read must be the low word of such a partial
+  // sum, with j no less than at the read before. The error energy's addend is e_I^2 + e_Q^2 of each
+  // result. The reference energy's is (G D_I)^2 + (G D_Q)^2, and since e = sat16(z - G D), G D is
+  // z - e while no error axis is at full scale; the sums over all results must equal the case's
+  // frame sums, which confirms both addends.
+  task automatic poll_frame_sums(input int slot);
+    logic [39:0] error_partial [$];
+    logic [39:0] reference_partial [$];
+    logic [40:0] error_sum;
+    logic [40:0] reference_sum;
+    logic signed [16:0] axis [4];  // z_I, z_Q, e_I, e_Q
+    logic signed [17:0] point_i;
+    logic signed [17:0] point_q;
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [1:0] response;
+    int error_at;
+    int reference_at;
+    int reads;
+
+    error_sum = '0;
+    reference_sum = '0;
+    error_partial.push_back('0);
+    reference_partial.push_back('0);
+    for (int i = 0; i < result_count[slot]; i++) begin
+      for (int a = 0; a < 4; a++) axis[a] = 17'(signed'(expected[slot][i][16 * a +: 16]));
+      point_i = 18'(axis[0]) - 18'(axis[2]);
+      point_q = 18'(axis[1]) - 18'(axis[3]);
+      error_sum = error_sum + 41'(axis[2] * axis[2]) + 41'(axis[3] * axis[3]);
+      reference_sum = reference_sum + 41'(point_i * point_i) + 41'(point_q * point_q);
+      if (error_sum > 41'h0FF_FFFF_FFFF) error_sum = 41'h0FF_FFFF_FFFF;
+      if (reference_sum > 41'h0FF_FFFF_FFFF) reference_sum = 41'h0FF_FFFF_FFFF;
+      error_partial.push_back(error_sum[39:0]);
+      reference_partial.push_back(reference_sum[39:0]);
+    end
+    if (error_sum[39:0] != {cfg[slot][7][7:0], cfg[slot][6]} || reference_sum[39:0] != {cfg[slot][9][7:0], cfg[slot][8]}) begin
+      fail($sformatf("case %s: the results' addends give sums %010h and %010h, the case expects %02h%08h and %02h%08h",
+                     case_name[slot], error_sum[39:0], reference_sum[39:0], cfg[slot][7][7:0], cfg[slot][6],
+                     cfg[slot][9][7:0], cfg[slot][8]));
+    end
+
+    // The interrupt may rise from the last result on, as the frame end allows it.
+    fork
+      begin
+        wait (results_done);
+        if (ctrl_value[IRQ_ENABLE]) irq_allowed = 1'b1;
+      end
+    join_none
+    wait (check_index > 0 || results_done);
+    error_at = 0;
+    reference_at = 0;
+    reads = 0;
+    do begin
+      for (int twice = 0; twice < 2; twice++) begin
+        axi_read(ERROR_LO_ADDRESS, value, response);
+        if (response != OKAY) fail($sformatf("read of ERROR_ENERGY_LO during a frame gave response %0d", response));
+        while (error_at < error_partial.size() && error_partial[error_at][31:0] != value) error_at++;
+        if (error_at == error_partial.size()) begin
+          fail($sformatf("case %s: ERROR_ENERGY_LO read %08h during the frame, after %0d results, is no partial sum at or after the one read before",
+                         case_name[slot], value, check_index));
+          return;
+        end
+        axi_read(REFERENCE_LO_ADDRESS, value, response);
+        if (response != OKAY) fail($sformatf("read of REFERENCE_ENERGY_LO during a frame gave response %0d", response));
+        while (reference_at < reference_partial.size() && reference_partial[reference_at][31:0] != value) reference_at++;
+        if (reference_at == reference_partial.size()) begin
+          fail($sformatf("case %s: REFERENCE_ENERGY_LO read %08h during the frame, after %0d results, is no partial sum at or after the one read before",
+                         case_name[slot], value, check_index));
+          return;
+        end
+        reads++;
+      end
+      read_status(status);
+    end while (status[BUSY]);
+    if (reads < 8) fail($sformatf("case %s: only %0d reads of each frame sum during the frame", case_name[slot], reads));
+    $display("case %s: %0d reads of each frame sum during the frame, each a partial sum", case_name[slot], reads);
+  endtask
+
   // TESTS
   task automatic test_workload();
     load_case(0, "workload");
@@ -960,7 +1042,7 @@ module geneva_evm_tb;
     end
   endtask
 
-  // SYMBOLS of 0 is taken as 1.
+  // SYMBOLS of 0 is taken as 1. The frame sums are read during the four-symbol frame.
   task automatic test_short();
     load_case(0, "n1");
     load_case(1, "n4");
@@ -972,7 +1054,13 @@ module geneva_evm_tb;
     stream(0, 0, sample_count[0], 1'b0);
     finish_frame(0, 1'b0);
     clear_status();
-    run_frame(1, 1'b0);
+    // the frame sums read during the frame
+    setup_frame(1, 1'b0, 1'b1);
+    arm_results(1);
+    stream(1, 0, sample_count[1], 1'b0);
+    poll_frame_sums(1);
+    finish_frame(1, 1'b0);
+    clear_status();
     clear_status();
     load_case(0, "n17");
     run_frame(0, 1'b0);
