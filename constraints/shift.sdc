@@ -26,6 +26,14 @@ set_case_analysis 1 [get_ports scan_en]
 # Shift mode bypasses the reset synchronizers, so the reset pins reach the flops directly.
 set_case_analysis 1 [get_ports test_mode]
 
+# RESET ASSERTION
+# A reset is asserted at the flops through their reset pins, and the flops it
+# clears change through their reset-to-Q arcs into the other domain, the ports
+# and the SRAM pins. Those paths are timed like the paths launched by a clock.
+# The command is the timer's own; the hand-off constraints, written from these,
+# do not carry it, and the integration notes say what the chip level enables.
+sta::set_preset_clr_arcs_enabled 1
+
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]

@@ -18,6 +18,11 @@ proc load_constraints {} {
   # Their setup belongs to the shift mode at 40 ns, which sign-off times on its
   # own, so the flow's repair leaves it alone.
   set_false_path -setup -from [get_ports {scan_en test_mode}]
+  # With test_mode free, the reset pins also reach the flops through the
+  # synchronizer bypass and on through their reset-to-Q arcs. That bypass is set
+  # in shift mode alone, which sign-off times at 40 ns, so the flow's repair
+  # leaves those paths alone and keeps the reset pins' recovery checks.
+  set_false_path -setup -from [get_ports {rst_n axi_aresetn}] -through [all_registers -output_pins]
   load_wire_settings
 }
 
