@@ -335,7 +335,9 @@ proc clear_branches {} {
       dict for {level nets} $levels {
         if {[lindex $level 0] ne $root} continue
         foreach other $nets {
-          if {$other eq $net || $other in $below || [net_loads $other] >= $::env(CTS_CLUSTER_SIZE)} continue
+          # A net whose sinks have all moved away goes when its turn comes.
+          if {$other eq $net || $other in $below || [net_loads $other] >= $::env(CTS_CLUSTER_SIZE) \
+                || [net_loads $other] == 0} continue
           set from [iterm_point [$other getFirstOutput]]
           if {[route_detour $from $point] > $::env(CTS_DETOUR)} continue
           lassign [dict get $arrivals $other] arrival length
@@ -395,7 +397,7 @@ proc clear_branches {} {
     dict for {level nets} $levels {
       if {[lindex $level 0] ne $root} continue
       foreach other $nets {
-        if {$other in $below || [net_loads $other] >= $::env(CTS_CLUSTER_SIZE)} continue
+        if {$other in $below || [net_loads $other] >= $::env(CTS_CLUSTER_SIZE) || [net_loads $other] == 0} continue
         lassign [dict get $arrivals $other] arrival length
         set from [iterm_point [$other getFirstOutput]]
         lappend ranked [list [expr {abs($arrival + $stage + $::env(CTS_SRAM_WIRE_DELAY) * \
