@@ -1,5 +1,6 @@
 # OWN CHECKS
 RESET_NETLIST ?= $(BUILD)/1_synth.v
+RESET_ODB ?= $(BUILD)/9_final.odb
 SCAN_ODB ?= $(BUILD)/9_final.odb
 SCAN_DESCRIPTION ?= $(VIEWS)/$(DESIGN)_scan_chains.txt
 CLOCK_ODB ?= $(BUILD)/7_cts.odb
@@ -17,9 +18,9 @@ PERF_RUN ?= $(notdir $(PERF_SIGNOFF))
 PERF_POWER_RUN ?= $(PERF_RUN)
 PERF_COMMIT ?= $(shell git rev-parse --short HEAD)
 PERF_RECORD ?= build/perf_report.rst
-OWN_CHECKS = check-floorplan check-reset-x check-scan-shift check-clock-tree check-fanout clone-report check-views perf-report
+OWN_CHECKS = check-floorplan check-reset-x check-scan-shift check-clock-tree check-fanout clone-report check-views check-reset-slack perf-report
 
-.PHONY: check-reset-x check-scan-shift check-clock-tree check-fanout clone-reference clone-report check-views perf-report
+.PHONY: check-reset-x check-scan-shift check-clock-tree check-fanout clone-reference clone-report check-views check-reset-slack perf-report
 
 check-reset-x: synth
 	checks/reset_x.sh $(RESET_NETLIST)
@@ -70,6 +71,20 @@ clone-report: $(if $(CLONE_REFERENCE),,clone-reference)
 # one corner a session. The views are read as they stand, so make views comes first.
 check-views:
 	checks/views.sh $(BUILD) $(VIEWS) $(VIEWS_TOLERANCE)
+
+# Reset-assertion paths on the final database with its extracted wires, in both
+# modes at both corners, one a session: setup at slow, hold at fast.
+check-reset-slack:
+	@mkdir -p $(LOGS)
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	  log=$(LOGS)/check_reset_slack_$${mode}_$$corner.log; \
+	  ODB=$(RESET_ODB) SPEF=$(basename $(RESET_ODB))_$$corner.spef CORNER=$$corner MODE=$$mode \
+	    $(OPENROAD) checks/reset_slack.tcl > $$log 2>&1; \
+	  grep -E "^(Reset|Assertion|RESET-SLACK)" $$log; \
+	  grep -q "^RESET-SLACK" $$log || echo "RESET-SLACK FAIL: no result in mode $$mode at $$corner"; \
+	  grep -q "^RESET-SLACK PASS" $$log || status=1; \
+	done; done; \
+	exit $$status
 
 # Frame times and result latency from the FIGURE lines of a sign-off run's bench logs,
 # on RTL and the final netlist, with the power of the workload frame.

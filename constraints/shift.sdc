@@ -34,6 +34,22 @@ set_case_analysis 1 [get_ports test_mode]
 # do not carry it, and the integration notes say what the chip level enables.
 sta::set_preset_clr_arcs_enabled 1
 
+# A reset's assertion also reaches, through the flops it clears, the data pins of
+# the registers that the same reset clears: every register of its clock but the
+# two synchronizer flops, whose reset pins are tied. Each of those registers is
+# in reset from before the next edge of its clock until the reset is released
+# (the reset is held for at least four cycles), and the release changes no
+# flop's output, so it takes nothing from these paths and they are false.
+# check-reset-slack shows on the final database that the assertion reaches each
+# of them before that edge. Paths into the other clock's registers, the ports,
+# the SRAM pins and the synchronizer flops stay timed.
+foreach clock {clk axi_aclk} {
+  set cleared [get_cells -filter "ref_name !~ RM_IHPSG13* && full_name !~ u_*_reset.stage*" \
+                 [all_registers -clock $clock -edge_triggered -cells]]
+  set_false_path -through [all_registers -clock $clock -edge_triggered -async_pins] \
+    -to [get_pins -of_objects $cleared -filter "direction == input && lib_pin_name != RESET_B && lib_pin_name != CLK"]
+}
+
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]

@@ -191,6 +191,12 @@ needs = ["build/flow/9_final.odb", "build/flow/9_final_slow.spef", "build/flow/9
 command = "make check-views"
 says = "fast model's setup arcs differ from the block's"
 
+[[fault]]
+patch = "tests/faults/reset_arcs_disabled.patch"
+needs = ["build/flow/9_final.odb", "build/flow/9_final_slow.spef", "build/flow/9_final_fast.spef"]
+command = "make check-reset-slack"
+says = "preset and clear arcs are not followed"
+
 # GOALS
 # The chip grid takes 1% of the 3% rail budget, so the block keeps to 2%.
 [[goal]]
