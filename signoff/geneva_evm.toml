@@ -115,6 +115,10 @@ command = "make check-reset-x"
 says = "RESET-X FAIL: unknown control output"
 
 [[fault]]
+patch = "tests/faults/frame_sum_read_torn.patch"
+fails = "bench:run/test=short"
+
+[[fault]]
 name = "scan_flop_held_in_reset"
 build = "openroad -no_init -no_splash -exit tests/faults/scan_flop_held_in_reset.tcl"
 needs = ["build/flow/9_final.odb", "build/flow/views/geneva_evm_scan_chains.txt"]
