@@ -70,6 +70,11 @@ proc net_loads {net} {
   return [expr {[llength [$net getITerms]] - 1}]
 }
 
+# The sinks that a net's mean arrival counts
+proc input_sinks {net} {
+  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+}
+
 proc driver_output {net} {
   set driver [$net getFirstOutput]
   return "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
@@ -337,7 +342,7 @@ proc clear_branches {} {
         foreach other $nets {
           # A net whose sinks have all moved away goes when its turn comes.
           if {$other eq $net || $other in $below || [net_loads $other] >= $::env(CTS_CLUSTER_SIZE) \
-                || [net_loads $other] == 0} continue
+                || [input_sinks $other] == 0} continue
           set from [iterm_point [$other getFirstOutput]]
           if {[route_detour $from $point] > $::env(CTS_DETOUR)} continue
           lassign [dict get $arrivals $other] arrival length
@@ -397,7 +402,7 @@ proc clear_branches {} {
     dict for {level nets} $levels {
       if {[lindex $level 0] ne $root} continue
       foreach other $nets {
-        if {$other in $below || [net_loads $other] >= $::env(CTS_CLUSTER_SIZE) || [net_loads $other] == 0} continue
+        if {$other in $below || [net_loads $other] >= $::env(CTS_CLUSTER_SIZE) || [input_sinks $other] == 0} continue
         lassign [dict get $arrivals $other] arrival length
         set from [iterm_point [$other getFirstOutput]]
         lappend ranked [list [expr {abs($arrival + $stage + $::env(CTS_SRAM_WIRE_DELAY) * \
