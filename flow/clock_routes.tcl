@@ -422,6 +422,8 @@ proc clear_branches {} {
     foreach entry [lsort -real -index 0 [lsort -index 1 $ranked]] {
       if {$trials >= $::env(CTS_COPY_TRIALS)} break
       set other [lindex $entry 2]
+      # The cleared net itself is left without sinks once they are on the copy.
+      if {[input_sinks $other] == 0} continue
       set point [clear_point [iterm_point [$other getFirstOutput]] $points]
       if {![llength $point]} continue
       incr trials
