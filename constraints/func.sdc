@@ -32,8 +32,9 @@ set_case_analysis 0 [get_ports test_mode]
 # A reset is asserted at the flops through their reset pins, and the flops it
 # clears change through their reset-to-Q arcs into the other domain, the ports
 # and the SRAM pins. Those paths are timed like the paths launched by a clock.
-# The command is the timer's own; the hand-off constraints, written from these,
-# do not carry it, and the integration notes say what the chip level enables.
+# The command is OpenSTA's own. The hand-off constraints, written from these,
+# carry it as OpenSTA's variable sta_preset_clear_arcs_enabled, and the
+# integration notes say what another timer at the chip level enables.
 sta::set_preset_clr_arcs_enabled 1
 
 # A reset's assertion also reaches, through the flops it clears, the data pins of
