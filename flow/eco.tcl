@@ -29,8 +29,8 @@ rebalance_trees
 # stage estimated (on record-4 the leaf buffers of one level-5 net that runs
 # round the two-port stack came 0.25 ns late), while an SRAM clock pin, which
 # hangs on a net of its own, comes out about as estimated. So a pin that arrives
-# early against its registers gets buffers in series, one at a time while the
-# worse corner improves. A read port may stay up to ECO_SRAM_EARLY ahead,
+# early against its registers at either corner gets buffers in series, one at a
+# time while the worse corner improves. A read port may stay up to ECO_SRAM_EARLY ahead,
 # because its read path is the block's worst and an early clock gives it time,
 # while its write paths have nanoseconds to spare. The buffers go in at the
 # start of the pin's own chain, beside its feeder's driver. An edited net loses
@@ -73,7 +73,7 @@ foreach inst [$block getInsts] {
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     for {set count 0} {$count < $::env(ECO_SRAM_DELAYS)} {incr count} {
       set worst [worst_offset $offsets]
-      if {[tcl::mathfunc::max {*}[dict values $offsets]] >= -$allowed} break
+      if {[tcl::mathfunc::min {*}[dict values $offsets]] >= -$allowed} break
       set input [[$buffer findITerm A] getNet]
       insert_buffer -buffer_cell $::env(ECO_SRAM_DELAY_BUFFER) -net [$input getName] \
         -load_pins [get_pins [$buffer getName]/A] -location $location \
