@@ -138,7 +138,10 @@ last column names the bench run or flow run that covers it. Bench runs are the
      - Both edges of each reset are synchronized to its own clock before any
        flop, so every flop that feeds the other domain or a port changes on a
        clock edge; a reset lasts at least four cycles of its clock.
-     - bench ``axi_reset`` and ``core_reset``; sign-off timing of the reset paths
+     - bench ``axi_reset`` and ``core_reset``; sign-off timing of the reset
+       paths, the assertion through the cleared flops' reset-to-Q arcs
+       included (preset and clear arcs enabled in both modes);
+       ``check-reset-slack``
    * - R17
      - Pass one's prologue for N = 1 reads symbol 0's pilots before they are
        written and before the pilot coefficients exist; for N up to 16 it can

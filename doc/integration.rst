@@ -7,11 +7,12 @@ results to the statistics block on its east edge, and has the register port,
 clocks, resets and scan on its south edge. Its ports and registers are in the
 interface document, and its function and timing plan in the specification.
 
-These notes describe release 1.2 (commit cb703fd), whose pins are 1.1's and
-whose scan chains, like 1.1's, differ from 1.0. Figures marked release-4 come
-from the final database of run release-4, the release run of 1.2; figures
-marked release-3 from run release-3, the release run of 1.1 (commit
-ab96a1c), where 1.2 did not measure them again; and figures marked release-2
+These notes describe release 1.3 (commit f0f6d2d), whose pins are 1.1's and
+whose scan chains, like 1.1's, differ from 1.0. Figures marked release-5 come
+from the final database of run release-5, the release run of 1.3; figures
+marked release-4 from run release-4, the release run of 1.2 (commit cb703fd),
+and release-3 from the release run of 1.1 (commit ab96a1c), where 1.3 did not
+measure them again; and figures marked release-2
 from the 1.0 release (RTL 9f6fe64, flow of fc990e2 and 58d7232).
 
 Pins
@@ -24,7 +25,7 @@ layer's minimum width, one routing track apart. ``axi_aclk`` and ``clk`` have
 a free track on either side, because the clock tree routes their nets at
 double spacing, so they are 0.96 um apart. Coordinates are pin centres from
 the die's lower-left corner, as built in release-3 and read back from its
-abstract; release 1.2 keeps them.
+abstract; releases 1.2 and 1.3 keep them.
 
 .. list-table::
    :header-rows: 1
@@ -69,16 +70,16 @@ Clocks
    * - port
      - mode func
      - mode shift
-     - mean register arrival, release-4, slow / fast
+     - mean register arrival, release-5, slow / fast
    * - ``clk``
      - 115 MHz (8.696 ns)
      - 25 MHz scan clock
-     - 2.234 / 0.984 ns
+     - 2.208 / 0.973 ns
    * - ``axi_aclk``
      - 57.5 MHz, divided from ``clk`` by the clock controller, rising with
        every other rising edge of ``clk``
      - the same 25 MHz scan clock, in phase with ``clk``
-     - 2.218 / 1.008 ns
+     - 2.182 / 0.987 ns
 
 The two clocks are timed together inside the block as related clocks, and the
 block has no synchronizer between them. The Liberty models cannot show the
@@ -91,13 +92,12 @@ two clocks, in mode shift too, where chain 0 crosses from ``axi_aclk`` to
 figure.
 
 The 100 ps assumes that the two trees inside the block also arrive together.
-In release-4, ``make check-clock-tree`` on the final database measured the
-``axi_aclk`` registers 0.016 ns before the ``clk`` registers at slow and
-0.024 ns after them at fast, within the check's 0.10 ns (release-3:
-``axi_aclk`` 0.057 ns after ``clk`` at slow and 0.045 ns at fast). The
-``clk`` registers themselves spread over 0.247 ns at slow and 0.169 ns at
-fast (at most 0.30 ns at slow by the same check; release-3: 0.435 and
-0.279 ns).
+In release-5, ``make check-clock-tree`` on the final database measured the
+``axi_aclk`` registers' mean 0.026 ns before the ``clk`` registers' at slow
+and 0.014 ns after it at fast, within the check's 0.10 ns (release-4: 0.016
+and 0.024 ns). The ``clk`` registers themselves spread over 0.234 ns at slow
+and 0.151 ns at fast (at most 0.30 ns at slow by the same check; release-4:
+0.247 and 0.169 ns).
 
 Coupling between the ``clk`` and ``axi_aclk`` pins and their nets inside the
 block is not analysed, since the block's sign-off does not time crosstalk. In
@@ -115,6 +115,19 @@ Either may be asserted alone, and the specification says what each does
 alone. ``rst_n`` is timed with 4.348 ns of input delay against ``clk`` and
 ``axi_aresetn`` with 8.696 ns against ``axi_aclk``.
 
+A reset's assertion is timed like a clock path: the synchronizer launches it at
+a clock edge, and the flops that it clears change through their reset-to-Q
+arcs into the other domain, the ports and the SRAM pins. The block's
+constraints enable preset and clear arcs for that (in OpenSTA,
+``sta::set_preset_clr_arcs_enabled 1``). The hand-off SDC files, written by
+OpenSTA's ``write_sdc``, carry the setting as the Tcl variable assignment
+``set sta_preset_clear_arcs_enabled 1``, which OpenSTA reads back as the
+setting and another timer reads as a variable of no meaning to it: a chip-level
+timer that reads the block's netlist and SPEF flat must enable preset and clear
+arcs in its own way. The files also carry the false paths from each reset into
+the registers that the same reset clears (specification, Clocks, resets and
+modes), with every pin named, which makes each about 2.4 MB.
+
 Power
 -----
 
@@ -126,9 +139,10 @@ leaves free. The abstract blocks Metal1 to TopMetal1 from the south edge to
 y = 1,523.97 um, so only the north margin is open below TopMetal2.
 
 Of the chip's 3% (36 mV) static IR-drop limit per rail, the block keeps 2%
-(24 mV) and the chip grid above TopMetal1 gets 1%. In release-4 sign-off
-measured 0.57% (6.8 mV) on VDD and 0.07% on VSS inside the block at 84.4 mW on the workload frame, of it
-33.7 mW in the clock network (release-3: 0.71% and 0.06% at 72.97 mW).
+(24 mV) and the chip grid above TopMetal1 gets 1%. In release-5 sign-off
+measured 0.52% (6.3 mV) on VDD and 0.06% on VSS inside the block at 83.1 mW on
+the workload frame, of it 32.4 mW in the clock network (release-4: 0.57% and
+0.07% at 84.4 mW).
 
 Test
 ----
@@ -148,15 +162,15 @@ inputs must be 0. Every flop is on one of eight chains, ``scan_in[i]`` to
      - flops
    * - 0
      - ``axi_aclk``, then ``clk``
-     - 106, then 911
+     - 106, then 916
    * - 1 to 6
      - ``clk``
-     - 1,017 each
+     - 1,022 each
    * - 7
      - ``clk``
-     - 1,018
+     - 1,023
 
-A load or unload takes 1,018 shift cycles (40.7 us at 25 MHz), set by chain 7,
+A load or unload takes 1,023 shift cycles (40.9 us at 25 MHz), set by chain 7,
 and the tester pads the other patterns by one bit. Chain 0 crosses from the
 ``axi_aclk`` tree to the ``clk`` tree once, between its cells 106 and 107,
 without a lockup latch. Shift timing takes the 100 ps port skew on that
@@ -306,13 +320,15 @@ timing of the same ports on the final database.
 Rebuilds
 --------
 
-A rebuild of the release commit on one machine gives the same views: run
-release-4 built every stage from synthesis and matched build dev-6 byte for
+A rebuild of a release commit on one machine gives the same views: run
+release-4 (1.2) built every stage from synthesis and matched build dev-6 byte for
 byte at each stage (SPEF and DEF apart from their date line, the GDS apart
-from the dates in its header records). On other machines 1.1's flow differed
+from the dates in its header records). Release 1.3 was built in two steps
+(run record release-5): the stages through routing in an empty folder at
+2ceec7f, the ECO onward at 3c93094. On other machines 1.1's flow differed
 at the clock tree stage, whose legalization mirrored one instance more or less
 (release-3 against record-4 and repeat-3); setup then moved by 0.012 ns and
-hold stayed at +0.050 ns, within the record check's bounds. 1.2's flow has not
+hold stayed at +0.050 ns, within the record check's bounds. 1.2's and 1.3's flows have not
 been built on another machine, so a chip team that rebuilds the block should
 compare its figures with the committed record (``make signoff`` does) rather
 than expect equal files.

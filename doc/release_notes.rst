@@ -7,6 +7,137 @@ hardened flat on IHP SG13G2 at 115 MHz with seven kit SRAMs on a die of
 document and the reference model make up the release. The integration notes
 describe the pins, clocks, supplies, test and views for the chip level.
 
+Release 1.3
+-----------
+
+Release 1.3 changes the RTL once after the freeze, times a reset's assertion,
+and corrects the interface and specification where they did not say what the
+block does.
+
+* Frame sums. A read of ERROR_ENERGY or REFERENCE_ENERGY during a frame could
+  return the new low 20 bits of a sum with its old high 20 bits, a value the
+  sum never held, since each sum adds its halves on consecutive edges. The
+  register file now reads the sum before the add while a high half is
+  pending, so every read is a partial sum of the results so far. The bench
+  run ``test=short`` reads both sums back to back through a four-symbol frame
+  and holds every read to a partial sum; it failed on 1.2's RTL.
+* Reset assertion. The constraints enable preset and clear arcs, so the paths
+  from each reset's synchronizer through the cleared flops' reset-to-Q arcs
+  into the other domain's registers, the ports and the SRAM pins are timed
+  like clock paths, in both modes at both corners. The paths into the
+  registers that the same reset clears are false, since those registers are in
+  reset from before the next edge; ``check-reset-slack`` times the rest and
+  checks that premise on the final database.
+* Documents. The interface says when a write takes effect and what a read
+  returns when requests meet, when CORE_RESET and DONE change, what the
+  windows hold after a cut frame, what HOLD does while DONE is set, that a
+  core reset clears the result outputs, and which scan chain begins on
+  ``axi_aclk``; the specification gives T_train without SIGNAL as 1,860 to
+  1,876 cycles.
+* Flow. The tree stage's branch clearing no longer picks a feeder without
+  sinks (three stops on 1.3's placement, run record dev-7), and the func ECO
+  delays an SRAM clock pin that is early beyond its allowance at either
+  corner, not only at both.
+
+Release commit
+~~~~~~~~~~~~~~
+
+Release 1.3 is commit f0f6d2d: the RTL change 9d36081 with its bench test,
+the constraints of 10c31b3 and c046811, the flow of 3c93094, and the record
+that ``make record``'s checks wrote on build rel6 (record-7). The commits
+after f0f6d2d add only the release run's record and documents. Releases 1.2
+(cb703fd), 1.1 (ab96a1c) and 1.0 (a570cfd) stay buildable from their commits.
+
+The RTL changed because a bench test of reads during a frame failed (the
+specification's RTL freeze section records it), and the constraints because
+no reset-assertion path was timed. The flow changed because 1.3's placement
+stopped the tree stage three times, and because build rel5's final database
+left the coefficient SRAM's write clock 0.133 ns before its registers at slow.
+
+Sign-off run
+~~~~~~~~~~~~
+
+Run release-5 ran ``make signoff`` at f0f6d2d in build rel6, resumed: rel6
+holds the stages through routing of build rel5, made in an empty folder at
+2ceec7f (whose flow inputs differ from f0f6d2d's in SDC comment lines alone,
+for which the stage hash records were written anew), and the ECO onward made
+at 3c93094. The complete ``signoff run signoff/geneva_evm.toml --release``
+gave SIGNOFF PASS with nothing open (31 checks passed, ``frozen``,
+``rebuilt`` and ``levels`` not applicable). Its record check passed all 22
+items against record-7, and every own check passed, ``check-reset-slack``
+among them. A build of f0f6d2d in one empty folder has not been run.
+
+Figures, 1.2 against 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2, release-4
+     - 1.3, release-5
+   * - setup, worst slack, slow corner, mode func
+     - +0.662 ns
+     - +0.619 ns
+   * - hold, worst slack, fast corner, both modes
+     - +0.048 ns
+     - +0.050 ns
+   * - setup, mode shift, slow corner
+     - +25.688 ns
+     - +22.071 ns, a reset's assertion into an SRAM address pin
+   * - reset-assertion paths, setup at slow, mode func
+     - not timed
+     - +0.695 ns worst (core reset to ``scan_out[3]``); into the other
+       domain +1.255 ns, SRAM pins +1.205 ns
+   * - ``clk`` skew, slow / fast, final database
+     - 0.247 / 0.169 ns
+     - 0.234 / 0.151 ns
+   * - leaf-balance buffers, tree stage + ECO
+     - 805 + 840
+     - 95 + 836
+   * - power, workload frame; of it clock network
+     - 84.4 mW; 33.7 mW
+     - 83.1 mW; 32.4 mW
+   * - static IR drop on VDD
+     - 0.57% (6.8 mV)
+     - 0.52% (6.3 mV)
+   * - cells synthesized; standard-cell area in the final layout
+     - 63,035; 1,237,404 um2
+     - 63,249; 1,233,816 um2
+   * - wire length
+     - 3.445 m
+     - 3.452 m
+   * - LVS nets
+     - 75,624
+     - 75,310
+   * - frame time N = 64, result latency
+     - 14,528 cycles, 10 cycles
+     - 14,528 cycles, 10 cycles
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- A reset's assertion reaches the cleared flops' outputs about 2.5 ns after
+  their clock-to-Q. The paths from it into the registers that the same reset
+  clears are false on a premise that ``check-reset-slack`` checks on the
+  final database, not by a bench assertion.
+- A chip-level timer other than OpenSTA must enable preset and clear arcs
+  itself to time the block's reset paths flat (integration notes, Resets).
+- The leaf balance still adds 931 clock buffers, and the long level-3 net of
+  the cleared tree is not mended.
+- The SRAMs' BIST inputs are tied off inside the block, the chip level must
+  deliver the two clocks within 100 ps, and the Liberty models carry no
+  on-chip variation, as in 1.2.
+- Two mutants survive in this draw, and neither can be seen at the ports: the
+  lane's clock-gate enable held at 1 and the divider's restart condition held
+  at 0 for its quotient bin.
+
+Listed misses
+~~~~~~~~~~~~~
+
+None. ``signoff/pending`` is empty, and no target of the specification or of
+the own checks misses.
+
 Release 1.2
 -----------
 

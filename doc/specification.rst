@@ -461,6 +461,17 @@ and release follow that domain's clock. A reset must be held for at least four
 cycles of its own clock, with the clock running. Test mode bypasses the
 synchronizers.
 
+A reset's assertion is timed like a clock path. The synchronizer's second
+stage launches it at a clock edge, and the flops that it clears change through
+their reset-to-Q arcs, so the constraints enable preset and clear arcs and
+every path from a reset's assertion into the other domain's registers, the
+ports and the SRAM pins has the budget of a path launched by that clock. The
+paths into the registers that the same reset clears are false: each of them is
+in reset from before its clock's next edge until the release, which changes no
+flop's output. ``check-reset-slack`` times both resets' paths in both modes at
+both corners on the final database and shows that the assertion reaches every
+register it clears before that edge.
+
 * A core reset alone abandons the frame, drops ``s_axis_tready``,
   ``res_valid``, ``res_read`` and ``irq``, clears STATUS and leaves the
   register file as written. Command writes and window reads during it return

@@ -198,3 +198,30 @@ area without the SRAMs.
      - 0
      - 0
      - 1,237,404
+   * - dev-7
+     - 10c31b3 to c046811, then ac2f842 to 2ceec7f for the tree stage
+     - placement; the tree stage stopped in ``clear_branches`` (three fixes)
+     - -0.225 with the reset arcs alone, +0.008 with the same-reset paths false (after placement repair)
+     - -0.85, then 0.00
+     - -0.643 (before the tree)
+     - not run
+     - not run
+     - not recorded
+   * - rel5
+     - 2ceec7f, from a clean clone with an empty build folder
+     - GDS, views, ``make record``'s checks (record-6), own checks and a complete sign-off run
+     - +0.634 (sign-off slack, record run)
+     - 0.00
+     - +0.048 fast (sign-off slack, record run)
+     - 0
+     - 0 (router); sign-off DRC passed on the build
+     - 1,233,670
+   * - release-5
+     - f0f6d2d (release 1.3): stages through routing of rel5 (2ceec7f), the ECO onward at 3c93094
+     - GDS, views, ``make record``'s checks (record-7), own checks and a complete sign-off run with the release bars
+     - func +0.619, shift +22.071 (sign-off)
+     - 0.00
+     - func +0.129 slow, +0.050 fast; shift +0.129 slow, +0.050 fast (sign-off)
+     - 0
+     - 0
+     - 1,233,816

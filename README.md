@@ -9,115 +9,133 @@ pilots, and hands one equalized symbol and error vector per used bin to the
 statistics block. It is hardened flat as `geneva_evm` on IHP SG13G2 at
 115 MHz, with seven kit SRAMs, on a die of 2,292.48 x 1,534.68 um.
 
-Release 1.2 (commit cb703fd) comes from run release-4 and is signed off:
-`make signoff` in a clean checkout of that commit with an empty build folder
-ran the complete `signoff run --release`, which gave SIGNOFF PASS with nothing
-open against the committed record, and every own check passed. It changes
-1.1's flow, not its RTL, outline or pins: the SRAMs' read capture registers
-sit beside the macros' output pins, no clock tree net runs round a macro, and
-the `clk` leaves are balanced at the tree stage and again on the routed
-database. Setup went from +0.107 ns (1.1) to +0.662 ns. Releases 1.1
-(commit ab96a1c, run release-3) and 1.0 (commit a570cfd, run release-2) stay
-buildable from their commits. The run records and the release notes give
-the details.
+Release 1.3 (commit f0f6d2d) comes from run release-5 and is signed off: the
+complete `signoff run --release` gave SIGNOFF PASS with nothing open against
+the committed record, and every own check passed. It changes the RTL once
+after the freeze, so that a frame sum read during a frame is always a sum
+that the register has held, and it times a reset's assertion through the
+cleared flops' reset-to-Q arcs into the other domain, the ports and the SRAM
+pins. Setup is +0.619 ns (1.2: +0.662 ns). Unlike 1.2, 1.3 was not built by
+one command in an empty folder at its commit: its stages through routing were
+built in an empty folder at 2ceec7f, whose flow inputs differ from f0f6d2d's
+in SDC comment lines alone, and the ECO onward at 3c93094 (run record
+release-5). Releases 1.2 (cb703fd, run release-4), 1.1 (ab96a1c, run
+release-3) and 1.0 (a570cfd, run release-2) stay buildable from their
+commits. The run records and the release notes give the details.
 
-![Routed layout, run release-4](runs/routed_cb703fd.png)
+![Routed layout, run release-5](runs/routed_f0f6d2d.png)
 
-The picture is the final database of run release-4 (Metal2 to TopMetal1): the
+The picture is the final database of run release-5 (Metal2 to TopMetal1): the
 four frame-buffer banks along the north and south edges, the coefficient and
 sums SRAMs stacked at the east end of the central band, the logic west of and
 between them, and the power grid over all of it.
 
 ## Targets
 
-Figures are release 1.2's, from run release-4: `make signoff` in a clean
-checkout of commit cb703fd with an empty build folder, not resumed, with the
-RTL frozen at 9f6fe64. Releases 1.1 (run release-3) and 1.0 (run release-2)
-are compared in the release notes.
+Figures are release 1.3's, from run release-5 at commit f0f6d2d (build
+rel6), with the RTL frozen at 9f6fe64 and changed once since (specification,
+RTL freeze). Releases 1.2 (run release-4), 1.1 (run release-3) and 1.0 (run
+release-2) are compared in the release notes.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup | 8.696 ns at the slow corner with 5% OCV | +0.662 ns worst slack over both modes and all corners (1.1: +0.107 ns) | sign-off slack |
-| hold | no negative slack at any corner | +0.048 ns worst (fast corner, both modes) | sign-off slack |
-| setup and hold by mode | no negative slack in func or shift | func +0.662 / +0.048 ns, shift +25.688 / +0.048 ns (setup at slow, hold at fast) | sign-off slack |
+| core clock, setup | 8.696 ns at the slow corner with 5% OCV | +0.619 ns worst slack over both modes and all corners (1.2: +0.662 ns) | sign-off slack |
+| hold | no negative slack at any corner | +0.050 ns worst (fast corner, both modes) | sign-off slack |
+| setup and hold by mode | no negative slack in func or shift | func +0.619 / +0.050 ns, shift +22.071 / +0.050 ns (setup at slow, hold at fast); shift's worst setup path is now a reset's assertion | sign-off slack |
 | frame time, N = 64 | at most 14,800 cycles | 14,528 cycles, and every other frame at its T(N) | bench, `make perf-report` |
 | result latency | one fixed value, at most 12 cycles | 10 cycles in all 108,270 results of 60 runs (RTL and final netlist) | bench, gatesim, `make perf-report` |
 | function | bit-exact with the reference model | 12 of 12 bench runs pass, on RTL and on both netlists | sign-off bench, gatesim |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30) and 95% (19 of 20), 3 survivors (listed below) | sign-off mutants |
+| frame sums read during a frame | a sum that the register has held (interface, Registers) | every read of both sums through a four-symbol frame a partial sum of its results | bench run `test=short` |
+| reset-assertion paths | the budgets of clock paths, both modes, both corners | func: core reset into `axi_aclk` registers +2.584 ns, SRAM pins +1.205 ns, ports +0.695 ns; AXI reset into `clk` registers +1.255 ns, ports +4.950 ns (setup at slow); hold +0.482 ns worst; every register that a reset clears in reset 5.44 ns before its next edge at least | `make check-reset-slack`, sign-off slack |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30) and 95% (19 of 20), 2 survivors (listed below) | sign-off mutants |
 | coverage | 90% of lines and branches | 99.2% of lines, 98.8% of branches | sign-off coverage |
-| starting utilization | 56% | 56.0% | floorplan check |
+| starting utilization | 56% | 56.1% | floorplan check |
 | outline | near 1.5:1, fixed at RTL freeze, die at most 3,520,000 um2 | core 2,272.32 x 1,512.00 um (1.503), die 2,292.48 x 1,534.68 um (3,518,223 um2) | sign-off placement and goals |
-| cells | at most 1.5 times the locked planned size of 62,000, which replaces the requirements' estimate of 31,000 (specification, Cells by unit) | 63,035 standard cells synthesized, 1,237,404 um2 of cells in the final layout | sign-off size |
-| power and static IR drop | 3% per rail, 2% of it for the block | 0.57% (6.8 mV) on VDD and 0.07% on VSS, at 84.42 mW on the workload frame, of it 33.7 mW in the clock network | sign-off power, ir |
-| DRC, LVS, antennas, routing | clean | no DRC violation (590 rules; SRAM insides are the kit's), LVS clean over 75,624 nets, no antenna violation, no open | sign-off drc, lvs, antenna, routing |
+| cells | at most 1.5 times the locked planned size of 62,000, which replaces the requirements' estimate of 31,000 (specification, Cells by unit) | 63,249 standard cells synthesized, 1,233,816 um2 of cells in the final layout | sign-off size |
+| power and static IR drop | 3% per rail, 2% of it for the block | 0.52% (6.3 mV) on VDD and 0.06% on VSS, at 83.07 mW on the workload frame, of it 32.4 mW in the clock network | sign-off power, ir |
+| DRC, LVS, antennas, routing | clean | no DRC violation (590 rules; SRAM insides are the kit's), LVS clean over 75,310 nets, no antenna violation, no open | sign-off drc, lvs, antenna, routing |
 | SRAM read capture | each SRAM's capture registers at most 100 um from its output pins on average and none beyond 200 um, at placement and on the final database | 14 to 27 um on average and at most, every SRAM, both databases | `check-floorplan`, `make check-clock-tree` |
-| `clk` skew | at most 0.30 ns at slow on the final database, aim 0.25 ns | 0.247 ns at slow, 0.169 ns at fast (tree stage 0.215 and 0.185 ns) | `make check-clock-tree` |
-| datapath fanout after routing | at most 24 loads | 24 at most, all 8,137 registers | `make check-fanout` |
+| `clk` skew | at most 0.30 ns at slow on the final database, aim 0.25 ns | 0.234 ns at slow, 0.151 ns at fast (tree stage 0.231 and 0.140 ns) | `make check-clock-tree` |
+| datapath fanout after routing | at most 24 loads | 24 at most, all 8,177 registers | `make check-fanout` |
 | clone report | fanout and slack before and after | 54 groups, every copy within 24 loads (run record clone-2) | `make clone-report` |
-| SRAM clock pins against their registers | within 0.10 ns | -0.079 ns worst at slow, -0.041 ns at fast (bank 2) | `make check-clock-tree` |
-| balance of the two trees | within 0.10 ns | `axi_aclk` 0.016 ns before `clk` at slow, 0.024 ns after it at fast | `make check-clock-tree` |
-| hand-off views | read back as the chip level reads them | LEF size and pins equal the database, model arcs within 1.1 ps at both corners (limit 5 ps) | `make check-views` |
-| scan, reset | every chain shifts, no unknown control output | 8 chains of 1,017 to 1,018 flops (1,018 shift cycles a load), every cell and its clock as described, the last load unloaded; none unknown after reset | `make check-scan-shift`, `check-reset-x` |
+| SRAM clock pins against their registers | within 0.10 ns | -0.079 ns worst at slow (sums-high read port), -0.051 ns at fast (bank 1) | `make check-clock-tree` |
+| balance of the two trees | within 0.10 ns | 0.026 ns apart at slow, 0.014 ns at fast | `make check-clock-tree` |
+| hand-off views | read back as the chip level reads them | LEF size and pins equal the database, model arcs within 5 ps at both corners | `make check-views` |
+| scan, reset | every chain shifts, no unknown control output | 8 chains of 1,022 to 1,023 flops, every cell and its clock as described, the last load unloaded; none unknown after reset | `make check-scan-shift`, `check-reset-x` |
 
 ## Status
 
 Closed: the specification, interface, integration notes, review table and
 release notes; the bit-exact reference model and its cases; the whole RTL at
-full size, frozen at 9f6fe64 with the outline fixed to it; the self-checking
+full size, frozen at 9f6fe64 with the outline fixed to it and changed once
+since, with its reason (specification, RTL freeze); the self-checking
 testbench with all twelve runs passing; mutants and coverage; constraints for
-both modes; the flow from a clean checkout to GDS and the hand-off views, with
-the ECO of both modes; release 1.0 (a570cfd, run release-2), release 1.1
-(ab96a1c, run release-3) and release 1.2 (cb703fd, run release-4), each with
-the complete sign-off run and its release bars; CI. `signoff/pending` is
-empty.
+both modes, the reset-assertion paths included; the flow from a clean checkout
+to GDS and the hand-off views, with the ECO of both modes; releases 1.0
+(a570cfd, run release-2), 1.1 (ab96a1c, run release-3), 1.2 (cb703fd, run
+release-4) and 1.3 (f0f6d2d, run release-5), each with the complete sign-off
+run and its release bars; CI. `signoff/pending` is empty.
 
-Release 1.2, run release-4: `make signoff` from a clean checkout of cb703fd
-with an empty build folder built the block in 1 h 17 min and ran the complete
-`signoff run --release`, which gave SIGNOFF PASS with nothing open (31 checks
-passed; `frozen`, `rebuilt` and `levels` not applicable). Its record check
-compared the run with the committed `runs/signoff.csv`, which `make record`'s
-checks wrote on build dev-6 (record-5), and passed all 22 items. Every own
-check passed, `check-floorplan` among them. The whole run took 1 h 48 min.
+Release 1.3, run release-5: `make signoff` at f0f6d2d in build rel6 ran the
+complete `signoff run --release`, which gave SIGNOFF PASS with nothing open
+(31 checks passed; `frozen`, `rebuilt` and `levels` not applicable). Its
+record check compared the run with the committed `runs/signoff.csv`, which
+`make record`'s checks wrote on the same build (record-7), and passed all 22
+items; every own check passed. Build rel6 holds the stages through routing of
+build rel5, made in an empty folder at 2ceec7f, and the ECO onward made at
+3c93094: rel5's final database failed `check-clock-tree` by one SRAM clock
+pin, which 3c93094 mends in the ECO. The flow inputs of 2ceec7f and f0f6d2d
+differ only in comment lines of the mode SDCs, so the hash records of the
+earlier stages were written anew for that text; a build of f0f6d2d in an empty
+folder has not been run (run record release-5). The SRAM clock trim of
+3c93094 is part of the flow's ECO stage; no ECO or metal-change script outside
+the flow exists for 1.3.
 
-Every stage of release-4 gave the same output as build dev-6, byte for byte
+On one machine the flow repeats exactly at its pinned thread count: every
+stage of 1.2's release-4 gave the same output as build dev-6, byte for byte
 (SPEF and DEF apart from their date line, the GDS apart from the dates in its
-header records), from the synthesized netlist through the final database and
-the views: on this machine the flow repeats exactly at its pinned thread
-count. Across machines 1.1's flow did not: the tree stage's legalization
-mirrored one instance more in record-4 and in a rebuild on this machine
-(repeat-3) than in release-3, and setup moved by 0.012 ns, within the record
-check's bounds. Nine runs of that one command on one saved database gave one
-result (run record dev-5), so the difference follows the machine. Whether
-1.2's flow gives release-4's databases on another machine has not been tried.
+header records). Across machines 1.1's flow did not: the tree stage's
+legalization mirrored one instance more in record-4 and in a rebuild on this
+machine (repeat-3) than in release-3, and setup moved by 0.012 ns. Whether
+1.2's and 1.3's flows give the same databases on another machine has not been
+tried.
 
-Open in release 1.2, none of them a miss:
+Open in release 1.3, none of them a miss:
 
-- The clock network takes 33.7 mW of the workload frame's 84.4 mW, where
-  1.1's took 22.4 of 73.0 mW (repeat-3). The leaf balance adds 1,645 buffers:
-  most `clk` leaves are lifted toward the latest ones, which hang below one
-  long level-3 net of the cleared tree (run record dev-6). Mending that net
-  should need far fewer buffers; it is left for a later release.
-- The func ECO routes 5,835 nets again (1.1: 307 to 317), since the leaf trim's
-  buffers are legalized among the placed cells and move their neighbours.
+- 1.3 was built as described above, not in one empty-folder build at its
+  commit.
+- The clock network takes 32.4 mW of the workload frame's 83.1 mW (1.2: 33.7
+  of 84.4 mW; 1.1: 22.4 of 73.0 mW). The leaf balance adds 931 buffers, 95 at
+  the tree stage and 836 on the routed database, where the leaves spread
+  again to 0.322 ns; the long level-3 net of the cleared tree (run record
+  dev-6) is not mended.
+- The func ECO routes 10,003 nets again (1.2: 5,835; 1.1: 307 to 317), since
+  the leaf trim's buffers are legalized among the placed cells and move their
+  neighbours.
 - The leaf balance works in coarse steps (a copy of the leaf adds a buffer
-  stage, 0.104 ns for the copy on the core reset synchronizer's leaf; a
-  sg13g2_buf_2 0.146 ns), and the first delay buffer that a leaf
-  gets on the routed database is not held to the leaf's room, so it could
-  carry a leaf past the latest register. Release-4's final database shows no
-  such leaf (clk skew 0.247 ns; by the trim's own reading the latest register
-  stayed at 2.342 ns), but the procedure does not rule it out.
-- 1.2's flow has been built on one machine only (Status).
+  stage; a sg13g2_buf_2 0.13 to 0.15 ns), and the first delay buffer that a
+  leaf gets on the routed database is not held to the leaf's room, so it could
+  carry a leaf past the latest register. Release-5's final database shows no
+  such leaf (clk skew 0.234 ns), but the procedure does not rule it out.
+- A reset's assertion reaches the outputs of the flops it clears about 2.5 ns
+  after their clock-to-Q (synchronizer, test-mode mux and a buffer tree of
+  several levels to 8,000 pins; run record dev-7). The paths into the registers that the same
+  reset clears are therefore false in the constraints, on the premise that
+  `check-reset-slack` checks on each final database; the shortest margin to
+  the ports is +0.695 ns (core reset to `scan_out[3]` in mode func).
+- 1.3's flow has been built on one machine only.
 - The locked planned size of 62,000 cells is twice the requirements' estimate
-  of about 31,000. The design synthesizes to 63,035 cells, which sign-off's
+  of about 31,000. The design synthesizes to 63,249 cells, which sign-off's
   size check holds to 1.5 times the lock and passes, so no pending row stands
   for it (specification, Cells by unit).
-- Mutants that survive: the lane's clock-gate enable held at 1 (every draw),
-  which changes power but no output, the reset of the register file's
-  write-strobe register removed (a register always loaded before use), and the
-  divider's restart condition held at 0 for its quotient bin alone. That bin
-  reaches only the coefficient write address, and only in slots whose write is
-  not valid, so it moves the write port's address pins while the port is
-  disabled. None of the three can be seen at the ports.
+- Mutants that survive in release-5's draw: the lane's clock-gate enable held
+  at 1 (every draw), which changes power but no output, and the divider's
+  restart condition held at 0 for its quotient bin alone. That bin reaches
+  only the coefficient write address, and only in slots whose write is not
+  valid, so it moves the write port's address pins while the port is
+  disabled. Neither can be seen at the ports. 1.2's draw also left the reset
+  of the register file's write-strobe register removed, which this draw does
+  not take.
 - The Liberty models carry no on-chip variation, so the chip level derates
   them itself (integration notes, Views).
 - Coupling between the adjacent clock pins is not analysed, since sign-off
@@ -174,6 +192,7 @@ are:
 | `check-clock-tree` | tree arrivals and skew, the `clk` skew at most 0.30 ns at slow, the two trees within 0.10 ns of each other, each SRAM clock pin within 0.10 ns of its registers and its capture registers within the distances above, at both corners; on a later database the tree stage's skew is printed beside |
 | `check-fanout` | loads of every register on the routed database, at most 24 |
 | `clone-report` | each clone group's copies, loads and slack against a build with one copy per group |
+| `check-reset-slack` | the reset-assertion paths on the final database with extracted wires, in both modes at both corners: worst slack from each reset into the other clock's registers, the ports and the SRAM pins, and, for the false paths into the registers that the same reset clears, that the assertion reaches each of them before the next edge of its clock |
 | `check-views` | the hand-off LEF and both Liberty models loaded with the kit in OpenROAD, the LEF's size and pins against the final database, and each model's port arcs within 5 ps of the block's own timing at that corner |
 | `perf-report` | frame time of every bench frame against T(N) and of the workload frame against 14,800 cycles, one result latency of at most 12 cycles over all runs on RTL and the final netlist, and the workload frame's power; writes `build/perf_report.rst` |
 
@@ -199,7 +218,7 @@ missing.
 | `tests/cases/` | generated bench cases; `tests/faults/` deliberate faults for the own checks |
 | `constraints/` | SDC for modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
-| `checks/` | own checks (reset, scan shift, clock tree, fanout, clone report, views, performance report) |
+| `checks/` | own checks (reset, scan shift, clock tree, fanout, clone report, views, reset-assertion paths, performance report) |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, integration notes, design review, release notes |
 | `runs/` | run table, run records and layout pictures |
