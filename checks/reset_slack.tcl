@@ -120,33 +120,20 @@ foreach reset {core AXI} {
 # the latest fall at its reset pin comes before the earliest arrival of its
 # clock's next rising edge, less the setup uncertainty. Setup's corner is the
 # one that binds; the check runs at both.
-proc latest_arrival {pin rf} {
-  set latest ""
+# The latest (max) or earliest (min) arrival of an edge at a pin.
+proc arrival_at_pin {pin rf side} {
+  set found ""
   foreach vertex [$pin vertices] {
-    set paths [$vertex path_iterator $rf max]
+    set paths [$vertex path_iterator $rf $side]
     while {[$paths has_next]} {
       set arrival [sta::time_sta_ui [[$paths next] arrival]]
-      if {$latest eq "" || $arrival > $latest} {
-        set latest $arrival
+      if {$found eq "" || ($side eq "max" ? $arrival > $found : $arrival < $found)} {
+        set found $arrival
       }
     }
     $paths finish
   }
-  return $latest
-}
-proc earliest_arrival {pin rf} {
-  set earliest ""
-  foreach vertex [$pin vertices] {
-    set paths [$vertex path_iterator $rf min]
-    while {[$paths has_next]} {
-      set arrival [sta::time_sta_ui [[$paths next] arrival]]
-      if {$earliest eq "" || $arrival < $earliest} {
-        set earliest $arrival
-      }
-    }
-    $paths finish
-  }
-  return $earliest
+  return $found
 }
 set uncertainty 0.26
 foreach {reset clock} {core clk AXI axi_aclk} {
@@ -160,8 +147,8 @@ foreach {reset clock} {core clk AXI axi_aclk} {
     if {[llength $reset_pin] != 1 || [llength $clock_pin] != 1} {
       fail "[get_full_name $cell] has no single reset and clock pin"
     }
-    set fall [latest_arrival $reset_pin fall]
-    set edge [earliest_arrival $clock_pin rise]
+    set fall [arrival_at_pin $reset_pin fall max]
+    set edge [arrival_at_pin $clock_pin rise min]
     if {$fall eq "" || $edge eq ""} {
       fail "no arrival at [get_full_name $reset_pin] or [get_full_name $clock_pin]"
     }
