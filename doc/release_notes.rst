@@ -10,7 +10,9 @@ describe the pins, clocks, supplies, test and views for the chip level.
 Release 1.3
 -----------
 
-Release 1.3 changes the RTL once after the freeze, times a reset's assertion,
+Release 1.3 is not signed off: no ``make signoff`` of it from a clean
+checkout with an empty build folder has passed. It changes the RTL once after
+the freeze, times a reset's assertion,
 and corrects the interface and specification where they did not say what the
 block does.
 

@@ -489,7 +489,7 @@ of either domain is dropped.
 Modes are ``func`` and ``shift``. In ``shift`` both clock ports carry the
 25 MHz scan clock in phase, and ``scan_en`` and ``test_mode`` are 1. Full scan
 uses eight chains stitched by placement, none longer than an eighth of the
-flops rounded up, so a load takes 1,018 shift cycles. Chain 0 starts with the
+flops rounded up, so a load takes 1,023 shift cycles. Chain 0 starts with the
 ``axi_aclk`` flops and continues on ``clk``, and this is the only place where
 a chain changes clock. The chip may deliver the scan clock to the two ports
 100 ps apart, so shift timing takes that skew on paths between the clocks, as

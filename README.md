@@ -9,19 +9,17 @@ pilots, and hands one equalized symbol and error vector per used bin to the
 statistics block. It is hardened flat as `geneva_evm` on IHP SG13G2 at
 115 MHz, with seven kit SRAMs, on a die of 2,292.48 x 1,534.68 um.
 
-Release 1.3 (commit f0f6d2d) comes from run release-5 and is signed off: the
-complete `signoff run --release` gave SIGNOFF PASS with nothing open against
-the committed record, and every own check passed. It changes the RTL once
-after the freeze, so that a frame sum read during a frame is always a sum
-that the register has held, and it times a reset's assertion through the
-cleared flops' reset-to-Q arcs into the other domain, the ports and the SRAM
-pins. Setup is +0.619 ns (1.2: +0.662 ns). Unlike 1.2, 1.3 was not built by
-one command in an empty folder at its commit: its stages through routing were
-built in an empty folder at 2ceec7f, whose flow inputs differ from f0f6d2d's
-in SDC comment lines alone, and the ECO onward at 3c93094 (run record
-release-5). Releases 1.2 (cb703fd, run release-4), 1.1 (ab96a1c, run
-release-3) and 1.0 (a570cfd, run release-2) stay buildable from their
-commits. The run records and the release notes give the details.
+Release 1.3 (commit f0f6d2d) is not signed off. The requirements sign a
+design off by one `make signoff` from a clean checkout with an empty build
+folder, and no such run of 1.3 has passed: run release-5 gave SIGNOFF PASS in
+a build folder whose stages through routing came from another build. 1.3
+changes the RTL once after the freeze, so that a frame sum read during a
+frame is always a sum that the register has held, and it times a reset's
+assertion through the cleared flops' reset-to-Q arcs into the other domain,
+the ports and the SRAM pins. Releases 1.2 (cb703fd, run release-4), 1.1
+(ab96a1c, run release-3) and 1.0 (a570cfd, run release-2) are signed off and
+stay buildable from their commits. The run records and the release notes give
+the details.
 
 ![Routed layout, run release-5](runs/routed_f0f6d2d.png)
 
@@ -73,8 +71,8 @@ testbench with all twelve runs passing; mutants and coverage; constraints for
 both modes, the reset-assertion paths included; the flow from a clean checkout
 to GDS and the hand-off views, with the ECO of both modes; releases 1.0
 (a570cfd, run release-2), 1.1 (ab96a1c, run release-3), 1.2 (cb703fd, run
-release-4) and 1.3 (f0f6d2d, run release-5), each with the complete sign-off
-run and its release bars; CI. `signoff/pending` is empty.
+release-4), each with the complete sign-off run and its release bars; CI.
+Open: the sign-off of release 1.3. `signoff/pending` is empty.
 
 Release 1.3, run release-5: `make signoff` at f0f6d2d in build rel6 ran the
 complete `signoff run --release`, which gave SIGNOFF PASS with nothing open
@@ -100,10 +98,10 @@ machine (repeat-3) than in release-3, and setup moved by 0.012 ns. Whether
 1.2's and 1.3's flows give the same databases on another machine has not been
 tried.
 
-Open in release 1.3, none of them a miss:
+Open in release 1.3:
 
-- 1.3 was built as described above, not in one empty-folder build at its
-  commit.
+- 1.3 is not signed off: no `make signoff` of it from a clean checkout with
+  an empty build folder has passed.
 - The clock network takes 32.4 mW of the workload frame's 83.1 mW (1.2: 33.7
   of 84.4 mW; 1.1: 22.4 of 73.0 mW). The leaf balance adds 931 buffers, 95 at
   the tree stage and 836 on the routed database, where the leaves spread
