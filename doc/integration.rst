@@ -8,8 +8,8 @@ clocks, resets and scan on its south edge. Its ports and registers are in the
 interface document, and its function and timing plan in the specification.
 
 These notes describe release 1.3 (commit f0f6d2d), whose pins are 1.1's and
-whose scan chains, like 1.1's, differ from 1.0. Figures marked release-5 come
-from the final database of run release-5, the release run of 1.3; figures
+whose scan chains, like 1.1's, differ from 1.0. Figures marked release-6 come
+from the final database of run release-6, the release run of 1.3; figures
 marked release-4 from run release-4, the release run of 1.2 (commit cb703fd),
 and release-3 from the release run of 1.1 (commit ab96a1c), where 1.3 did not
 measure them again; and figures marked release-2
@@ -70,7 +70,7 @@ Clocks
    * - port
      - mode func
      - mode shift
-     - mean register arrival, release-5, slow / fast
+     - mean register arrival, release-6, slow / fast
    * - ``clk``
      - 115 MHz (8.696 ns)
      - 25 MHz scan clock
@@ -92,7 +92,7 @@ two clocks, in mode shift too, where chain 0 crosses from ``axi_aclk`` to
 figure.
 
 The 100 ps assumes that the two trees inside the block also arrive together.
-In release-5, ``make check-clock-tree`` on the final database measured the
+In release-6, ``make check-clock-tree`` on the final database measured the
 ``axi_aclk`` registers' mean 0.026 ns before the ``clk`` registers' at slow
 and 0.014 ns after it at fast, within the check's 0.10 ns (release-4: 0.016
 and 0.024 ns). The ``clk`` registers themselves spread over 0.234 ns at slow
@@ -139,7 +139,7 @@ leaves free. The abstract blocks Metal1 to TopMetal1 from the south edge to
 y = 1,523.97 um, so only the north margin is open below TopMetal2.
 
 Of the chip's 3% (36 mV) static IR-drop limit per rail, the block keeps 2%
-(24 mV) and the chip grid above TopMetal1 gets 1%. In release-5 sign-off
+(24 mV) and the chip grid above TopMetal1 gets 1%. In release-6 sign-off
 measured 0.52% (6.3 mV) on VDD and 0.06% on VSS inside the block at 83.1 mW on
 the workload frame, of it 32.4 mW in the clock network (release-4: 0.57% and
 0.07% at 84.4 mW).
@@ -321,14 +321,13 @@ Rebuilds
 --------
 
 A rebuild of a release commit on one machine gives the same views: run
-release-4 (1.2) built every stage from synthesis and matched build dev-6 byte for
-byte at each stage (SPEF and DEF apart from their date line, the GDS apart
-from the dates in its header records). Release 1.3 was built in two steps
-(run record release-5): the stages through routing in an empty folder at
-2ceec7f, the ECO onward at 3c93094. On other machines 1.1's flow differed
-at the clock tree stage, whose legalization mirrored one instance more or less
+release-6 built 1.3 from an empty folder, and every stage's output equals that
+of the earlier builds of the same flow inputs byte for byte (SPEF and DEF
+apart from their date line, the GDS apart from the dates in its header
+records; run record release-6). On other machines 1.1's flow differed at the
+clock tree stage, whose legalization mirrored one instance more or less
 (release-3 against record-4 and repeat-3); setup then moved by 0.012 ns and
-hold stayed at +0.050 ns, within the record check's bounds. 1.2's and 1.3's flows have not
-been built on another machine, so a chip team that rebuilds the block should
-compare its figures with the committed record (``make signoff`` does) rather
-than expect equal files.
+hold stayed at +0.050 ns, within the record check's bounds. 1.2's and 1.3's
+flows have not been built on another machine, so a chip team that rebuilds the
+block should compare its figures with the committed record (``make signoff``
+does) rather than expect equal files.

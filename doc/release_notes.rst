@@ -10,9 +10,7 @@ describe the pins, clocks, supplies, test and views for the chip level.
 Release 1.3
 -----------
 
-Release 1.3 is not signed off: no ``make signoff`` of it from a clean
-checkout with an empty build folder has passed. It changes the RTL once after
-the freeze, times a reset's assertion,
+Release 1.3 changes the RTL once after the freeze, times a reset's assertion,
 and corrects the interface and specification where they did not say what the
 block does.
 
@@ -46,28 +44,27 @@ Release commit
 
 Release 1.3 is commit f0f6d2d: the RTL change 9d36081 with its bench test,
 the constraints of 10c31b3 and c046811, the flow of 3c93094, and the record
-that ``make record``'s checks wrote on build rel6 (record-7). The commits
-after f0f6d2d add only the release run's record and documents. Releases 1.2
-(cb703fd), 1.1 (ab96a1c) and 1.0 (a570cfd) stay buildable from their commits.
+that ``make record``'s checks wrote (record-7). The commits after f0f6d2d add
+only the release run's record and documents. Releases 1.2 (cb703fd), 1.1
+(ab96a1c) and 1.0 (a570cfd) stay buildable from their commits.
 
 The RTL changed because a bench test of reads during a frame failed (the
 specification's RTL freeze section records it), and the constraints because
 no reset-assertion path was timed. The flow changed because 1.3's placement
-stopped the tree stage three times, and because build rel5's final database
-left the coefficient SRAM's write clock 0.133 ns before its registers at slow.
+stopped the tree stage three times (run record dev-7), and because a final
+database left the coefficient SRAM's write clock 0.133 ns before its
+registers at slow (run record release-5).
 
 Sign-off run
 ~~~~~~~~~~~~
 
-Run release-5 ran ``make signoff`` at f0f6d2d in build rel6, resumed: rel6
-holds the stages through routing of build rel5, made in an empty folder at
-2ceec7f (whose flow inputs differ from f0f6d2d's in SDC comment lines alone,
-for which the stage hash records were written anew), and the ECO onward made
-at 3c93094. The complete ``signoff run signoff/geneva_evm.toml --release``
-gave SIGNOFF PASS with nothing open (31 checks passed, ``frozen``,
+Run release-6 ran ``make signoff`` in a clean clone of f0f6d2d with an empty
+build folder: every stage from synthesis to the hand-off views, the own
+checks, and the complete ``signoff run signoff/geneva_evm.toml --release``,
+which gave SIGNOFF PASS with nothing open (31 checks passed, ``frozen``,
 ``rebuilt`` and ``levels`` not applicable). Its record check passed all 22
-items against record-7, and every own check passed, ``check-reset-slack``
-among them. A build of f0f6d2d in one empty folder has not been run.
+items against the committed record, the faults check 14 of 14, and every own
+check passed, ``check-reset-slack`` among them.
 
 Figures, 1.2 against 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -77,7 +74,7 @@ Figures, 1.2 against 1.3
 
    * - figure
      - 1.2, release-4
-     - 1.3, release-5
+     - 1.3, release-6
    * - setup, worst slack, slow corner, mode func
      - +0.662 ns
      - +0.619 ns

@@ -225,3 +225,12 @@ area without the SRAMs.
      - 0
      - 0
      - 1,233,816
+   * - release-6
+     - f0f6d2d (release 1.3), from a clean clone with an empty build folder
+     - GDS, views, own checks and a complete sign-off run with the release bars, from one ``make signoff``; every stage's output equals release-5's
+     - func +0.619, shift +22.071 (sign-off)
+     - 0.00
+     - func +0.129 slow, +0.050 fast; shift +0.129 slow, +0.050 fast (sign-off)
+     - 0
+     - 0
+     - 1,233,816

@@ -9,30 +9,28 @@ pilots, and hands one equalized symbol and error vector per used bin to the
 statistics block. It is hardened flat as `geneva_evm` on IHP SG13G2 at
 115 MHz, with seven kit SRAMs, on a die of 2,292.48 x 1,534.68 um.
 
-Release 1.3 (commit f0f6d2d) is not signed off. The requirements sign a
-design off by one `make signoff` from a clean checkout with an empty build
-folder, and no such run of 1.3 has passed: run release-5 gave SIGNOFF PASS in
-a build folder whose stages through routing came from another build. 1.3
-changes the RTL once after the freeze, so that a frame sum read during a
+Release 1.3 (commit f0f6d2d) is signed off by run release-6: one `make
+signoff` from a clean checkout with an empty build folder gave SIGNOFF PASS
+with nothing open against the committed record, and every own check passed.
+It changes the RTL once after the freeze, so that a frame sum read during a
 frame is always a sum that the register has held, and it times a reset's
 assertion through the cleared flops' reset-to-Q arcs into the other domain,
-the ports and the SRAM pins. Releases 1.2 (cb703fd, run release-4), 1.1
-(ab96a1c, run release-3) and 1.0 (a570cfd, run release-2) are signed off and
-stay buildable from their commits. The run records and the release notes give
-the details.
+the ports and the SRAM pins. Setup is +0.619 ns (1.2: +0.662 ns). Releases
+1.2 (cb703fd, run release-4), 1.1 (ab96a1c, run release-3) and 1.0 (a570cfd,
+run release-2) stay buildable from their commits. The run records and the
+release notes give the details.
 
-![Routed layout, run release-5](runs/routed_f0f6d2d.png)
+![Routed layout, run release-6](runs/routed_f0f6d2d.png)
 
-The picture is the final database of run release-5 (Metal2 to TopMetal1): the
+The picture is the final database of run release-6 (Metal2 to TopMetal1): the
 four frame-buffer banks along the north and south edges, the coefficient and
 sums SRAMs stacked at the east end of the central band, the logic west of and
 between them, and the power grid over all of it.
 
 ## Targets
 
-Figures are release 1.3's, from run release-5 at commit f0f6d2d (build
-rel6), with the RTL frozen at 9f6fe64 and changed once since (specification,
-RTL freeze). Releases 1.2 (run release-4), 1.1 (run release-3) and 1.0 (run
+Figures are release 1.3's, from run release-6 at commit f0f6d2d, with the
+RTL frozen at 9f6fe64 and changed once since (specification, RTL freeze). Releases 1.2 (run release-4), 1.1 (run release-3) and 1.0 (run
 release-2) are compared in the release notes.
 
 | target | limit | measured | source |
@@ -71,37 +69,29 @@ testbench with all twelve runs passing; mutants and coverage; constraints for
 both modes, the reset-assertion paths included; the flow from a clean checkout
 to GDS and the hand-off views, with the ECO of both modes; releases 1.0
 (a570cfd, run release-2), 1.1 (ab96a1c, run release-3), 1.2 (cb703fd, run
-release-4), each with the complete sign-off run and its release bars; CI.
-Open: the sign-off of release 1.3. `signoff/pending` is empty.
+release-4) and 1.3 (f0f6d2d, run release-6), each with the complete sign-off
+run and its release bars; CI. `signoff/pending` is empty.
 
-Release 1.3, run release-5: `make signoff` at f0f6d2d in build rel6 ran the
-complete `signoff run --release`, which gave SIGNOFF PASS with nothing open
-(31 checks passed; `frozen`, `rebuilt` and `levels` not applicable). Its
-record check compared the run with the committed `runs/signoff.csv`, which
-`make record`'s checks wrote on the same build (record-7), and passed all 22
-items; every own check passed. Build rel6 holds the stages through routing of
-build rel5, made in an empty folder at 2ceec7f, and the ECO onward made at
-3c93094: rel5's final database failed `check-clock-tree` by one SRAM clock
-pin, which 3c93094 mends in the ECO. The flow inputs of 2ceec7f and f0f6d2d
-differ only in comment lines of the mode SDCs, so the hash records of the
-earlier stages were written anew for that text; a build of f0f6d2d in an empty
-folder has not been run (run record release-5). The SRAM clock trim of
-3c93094 is part of the flow's ECO stage; no ECO or metal-change script outside
-the flow exists for 1.3.
+Release 1.3, run release-6: `make signoff` in a clean clone of f0f6d2d with
+an empty build folder built every stage from synthesis to the hand-off views
+and ran the complete `signoff run --release`, which gave SIGNOFF PASS with
+nothing open (31 checks passed; `frozen`, `rebuilt` and `levels` not
+applicable). Its record check passed all 22 items against the committed
+`runs/signoff.csv`, and every own check passed. The SRAM clock trim is part of
+the flow's ECO stage; no ECO or metal-change script outside the flow exists
+for 1.3.
 
 On one machine the flow repeats exactly at its pinned thread count: every
-stage of 1.2's release-4 gave the same output as build dev-6, byte for byte
-(SPEF and DEF apart from their date line, the GDS apart from the dates in its
-header records). Across machines 1.1's flow did not: the tree stage's
-legalization mirrored one instance more in record-4 and in a rebuild on this
-machine (repeat-3) than in release-3, and setup moved by 0.012 ns. Whether
-1.2's and 1.3's flows give the same databases on another machine has not been
-tried.
+stage of release-6 gave the same output as the earlier builds of the same
+flow inputs, byte for byte (SPEF and DEF apart from their date line, the GDS
+apart from the dates in its header records; run record release-6). Across
+machines 1.1's flow did not: the tree stage's legalization mirrored one
+instance more in record-4 and in a rebuild on this machine (repeat-3) than in
+release-3, and setup moved by 0.012 ns. Whether 1.2's and 1.3's flows give
+the same databases on another machine has not been tried.
 
 Open in release 1.3:
 
-- 1.3 is not signed off: no `make signoff` of it from a clean checkout with
-  an empty build folder has passed.
 - The clock network takes 32.4 mW of the workload frame's 83.1 mW (1.2: 33.7
   of 84.4 mW; 1.1: 22.4 of 73.0 mW). The leaf balance adds 931 buffers, 95 at
   the tree stage and 836 on the routed database, where the leaves spread
@@ -113,7 +103,7 @@ Open in release 1.3:
 - The leaf balance works in coarse steps (a copy of the leaf adds a buffer
   stage; a sg13g2_buf_2 0.13 to 0.15 ns), and the first delay buffer that a
   leaf gets on the routed database is not held to the leaf's room, so it could
-  carry a leaf past the latest register. Release-5's final database shows no
+  carry a leaf past the latest register. Release-6's final database shows no
   such leaf (clk skew 0.234 ns), but the procedure does not rule it out.
 - A reset's assertion reaches the outputs of the flops it clears about 2.5 ns
   after their clock-to-Q (synchronizer, test-mode mux and a buffer tree of
@@ -126,7 +116,7 @@ Open in release 1.3:
   of about 31,000. The design synthesizes to 63,249 cells, which sign-off's
   size check holds to 1.5 times the lock and passes, so no pending row stands
   for it (specification, Cells by unit).
-- Mutants that survive in release-5's draw: the lane's clock-gate enable held
+- Mutants that survive in release-6's draw: the lane's clock-gate enable held
   at 1 (every draw), which changes power but no output, and the divider's
   restart condition held at 0 for its quotient bin alone. That bin reaches
   only the coefficient write address, and only in slots whose write is not
