@@ -191,6 +191,7 @@ ci-flow: global-place check-floorplan
 
 ci:
 	signoff run signoff/geneva_evm.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	$(MAKE) check-antenna-cases
 	$(MAKE) global-place
 	signoff run signoff/geneva_evm.toml --early $(BUILD)/5_global_place.odb --out build/signoff/early
 	$(MAKE) check-floorplan

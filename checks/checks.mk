@@ -18,9 +18,11 @@ PERF_RUN ?= $(notdir $(PERF_SIGNOFF))
 PERF_POWER_RUN ?= $(PERF_RUN)
 PERF_COMMIT ?= $(shell git rev-parse --short HEAD)
 PERF_RECORD ?= build/perf_report.rst
-OWN_CHECKS = check-floorplan check-reset-x check-scan-shift check-clock-tree check-fanout clone-report check-views check-reset-slack perf-report
+ANTENNA_GDS ?= $(BUILD)/9_final.gds
+ANTENNA_THREADS ?= 8
+OWN_CHECKS = check-floorplan check-reset-x check-scan-shift check-clock-tree check-fanout clone-report check-views check-reset-slack check-antennas-gds perf-report
 
-.PHONY: check-reset-x check-scan-shift check-clock-tree check-fanout clone-reference clone-report check-views check-reset-slack perf-report
+.PHONY: check-antennas-gds check-antenna-cases check-reset-x check-scan-shift check-clock-tree check-fanout clone-reference clone-report check-views check-reset-slack perf-report
 
 check-reset-x: synth
 	checks/reset_x.sh $(RESET_NETLIST)
@@ -91,3 +93,27 @@ check-reset-slack:
 perf-report:
 	python3 checks/perf_report.py --signoff $(PERF_SIGNOFF) --power $(PERF_POWER) \
 	  --run $(PERF_RUN) --power-run $(PERF_POWER_RUN) --commit "$(PERF_COMMIT)" --out $(PERF_RECORD)
+
+# Antenna rules on the final GDS with the SRAMs' own metal and gates, by a copy
+# of the kit's deck in which a driver or diode counts only from the metal that
+# joins it (checks/antenna_gds.sh). About half an hour on the block.
+check-antennas-gds:
+	@mkdir -p $(LOGS)
+	checks/antenna_gds.sh $(ANTENNA_GDS) $(DESIGN) build/checks/antenna $(ANTENNA_THREADS) > $(LOGS)/check_antennas_gds.log 2>&1; \
+	status=$$?; grep -c "^Antenna fault" $(LOGS)/check_antennas_gds.log | sed 's/^/Antenna fault lines: /'; \
+	head -20 $(LOGS)/check_antennas_gds.log | grep "^Antenna fault"; grep "^ANTENNA-GDS" $(LOGS)/check_antennas_gds.log \
+	  || echo "ANTENNA-GDS FAIL: no result"; \
+	grep -q "^ANTENNA-GDS PASS" $(LOGS)/check_antennas_gds.log && [ $$status -eq 0 ]
+
+# The same check on the small cases of tests/cases/antenna_cases.py: a long wire
+# on a gate, alone or with a diode that only Metal2 joins, must fail, and a
+# short wire or a long one with a diode on its own Metal1 must pass.
+ANTENNA_CASES = build/checks/antenna_cases
+check-antenna-cases:
+	$(or $(PYTHON_EXE),python3) tests/cases/antenna_cases.py $(ANTENNA_CASES)
+	status=0; for case in long:FAIL long_diode_m2:FAIL short:PASS long_diode:PASS; do \
+	  name=$${case%%:*}; want=$${case##*:}; \
+	  got=$$(checks/antenna_gds.sh $(ANTENNA_CASES)/$$name.gds $$name $(ANTENNA_CASES)/$$name 2 | grep "^ANTENNA-GDS" | awk '{print $$2}' | tr -d :); \
+	  echo "Antenna case $$name: $${got:-no result}, expected $$want"; \
+	  [ "$$got" = "$$want" ] || status=1; \
+	done; exit $$status

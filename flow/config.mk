@@ -152,6 +152,10 @@ export ROUTE_MIN_SLACK = -0.3
 export ROUTE_THREADS = 12
 export ROUTE_ITERATIONS = 64
 export ANTENNA_MARGIN = 20
+# An SRAM pin, or a cell input that an SRAM drives, keeps a diode on its net
+# within this distance (um) of it: the farthest placed on the tree stage's
+# database lay 20 um from its place beyond the halo.
+export MACRO_DIODE_REACH = 30
 export ANTENNA_ROUNDS = 3
 
 # ECO

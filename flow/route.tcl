@@ -13,6 +13,14 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# DIODES AT THE SRAMS
+# Placed before global routing (see place_macro_diodes), and again after each
+# repair that may split a net at an SRAM.
+place_macro_diodes
+global_connect
+detailed_placement
+report_macro_diodes
+
 # GLOBAL ROUTE
 # Global routing stops with an error on any overflow, so a congested run ends here
 # with its congestion map written.
@@ -30,6 +38,7 @@ remove_rebuffer_chains $repair_options
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 global_route -start_incremental
+place_macro_diodes
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair.rpt
 global_connect
@@ -44,9 +53,11 @@ global_connect
 estimate_parasitics -global_routing
 repair_timing {*}$repair_options -repair_tns $::env(REPAIR_TNS)
 global_route -start_incremental
+place_macro_diodes
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_antennas.rpt
 global_connect
+report_macro_diodes
 estimate_parasitics -global_routing
 report_stage global_route
 
