@@ -15,6 +15,12 @@ and release-3 from the release run of 1.1 (commit ab96a1c), where 1.3 did not
 measure them again; and figures marked release-2
 from the 1.0 release (RTL 9f6fe64, flow of fc990e2 and 58d7232).
 
+Release 1.3's layout breaks the antenna limit on one net inside the block, at
+the coefficient SRAM's ``B_ADDR[6]`` (ratio 246 on Metal4 against 200, with the
+SRAM's own metal counted); the release notes, under After release 1.3, give
+the change that mends it, which is not yet signed off. The pins, views and
+timing described here are unchanged by it.
+
 Pins
 ----
 

@@ -7,6 +7,28 @@ hardened flat on IHP SG13G2 at 115 MHz with seven kit SRAMs on a die of
 document and the reference model make up the release. The integration notes
 describe the pins, clocks, supplies, test and views for the chip level.
 
+After release 1.3
+-----------------
+
+Release 1.3's GDS breaks the technology LEF's antenna limit on one net into
+an SRAM: the coefficient SRAM's ``B_ADDR[6]``, ratio 246 on Metal4 against
+200, counted with the SRAM's own metal and gates and with a driver or diode
+counted only from the metal that joins it. Sign-off's antenna check
+(``check_antennas`` on the routed wires) and its DRC check pass that GDS, so
+the item stands in ``signoff/pending`` with a reason that starts with 'tool:',
+and the own check ``make check-antennas-gds`` stands in for it.
+
+Commit 7b50892 changes the flow and nothing else: before global routing, and
+again after every repair at global route and in both ECOs, a diode
+(``sg13g2_antennanp``) is placed just outside each SRAM input pin, beyond the
+halo, and beside each cell input that an SRAM output drives (810 pins; pins
+tied by their own tie cell apart), and the flow stops if such a pin has no
+diode on its net. Its build (run antenna-1) passes ``check-antennas-gds`` and
+``make record``'s checks, with setup +0.643 ns, hold +0.042 ns, shift setup
++15.734 ns and 83.68 mW on the workload frame (record-8). It is not a release:
+its release run had not ended when these notes were written, and DRC, LVS and
+the complete sign-off run have not been run on its layout.
+
 Release 1.3
 -----------
 

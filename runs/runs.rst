@@ -234,3 +234,12 @@ area without the SRAMs.
      - 0
      - 0
      - 1,233,816
+   * - antenna-1
+     - 7b50892 from routing (``flow/droute.tcl`` before ``nearest_diode`` was factored out), 89e7d2a to the tree stage
+     - GDS, views, ``check-antennas-gds`` and ``make record``'s checks (record-8)
+     - +0.643 (sign-off slack, record run)
+     - 0.00
+     - +0.042 fast (sign-off slack, record run)
+     - 0
+     - 0 (router); sign-off DRC not run
+     - 1,240,469

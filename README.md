@@ -20,6 +20,18 @@ the ports and the SRAM pins. Setup is +0.619 ns (1.2: +0.662 ns). Releases
 run release-2) stay buildable from their commits. The run records and the
 release notes give the details.
 
+Release 1.3's GDS breaks the technology LEF's antenna limit on one net into an
+SRAM (coefficient SRAM `B_ADDR[6]`, ratio 246 on Metal4 against 200), once the
+SRAM's own metal and gates are counted and a driver or diode counts only from
+the metal that joins it; sign-off's antenna and DRC checks do not judge that
+(signoff/pending). Commit 7b50892 puts a diode beside every SRAM input and
+every cell input that an SRAM drives, and adds the own check
+`check-antennas-gds`, which passes on that flow's GDS (run antenna-1,
+record-8: setup +0.643 ns, hold +0.042 ns, 83.68 mW). 7b50892 is not signed
+off: its release run (`make signoff` from a clean checkout) had not ended at
+this commit, and DRC, LVS and the complete sign-off run have not been run on
+its layout.
+
 ![Routed layout, run release-6](runs/routed_f0f6d2d.png)
 
 The picture is the final database of run release-6 (Metal2 to TopMetal1): the
@@ -49,7 +61,7 @@ release-2) are compared in the release notes.
 | outline | near 1.5:1, fixed at RTL freeze, die at most 3,520,000 um2 | core 2,272.32 x 1,512.00 um (1.503), die 2,292.48 x 1,534.68 um (3,518,223 um2) | sign-off placement and goals |
 | cells | at most 1.5 times the locked planned size of 62,000, which replaces the requirements' estimate of 31,000 (specification, Cells by unit) | 63,249 standard cells synthesized, 1,233,816 um2 of cells in the final layout | sign-off size |
 | power and static IR drop | 3% per rail, 2% of it for the block | 0.52% (6.3 mV) on VDD and 0.06% on VSS, at 83.07 mW on the workload frame, of it 32.4 mW in the clock network | sign-off power, ir |
-| DRC, LVS, antennas, routing | clean | no DRC violation (590 rules; SRAM insides are the kit's), LVS clean over 75,310 nets, no antenna violation, no open | sign-off drc, lvs, antenna, routing |
+| DRC, LVS, antennas, routing | clean | no DRC violation (590 rules; SRAM insides are the kit's), LVS clean over 75,310 nets, no antenna violation in sign-off's check, no open; the strict antenna run on the GDS finds one net at 246 against 200 (above); 7b50892's GDS: none (run antenna-1) | sign-off drc, lvs, antenna, routing; `make check-antennas-gds` |
 | SRAM read capture | each SRAM's capture registers at most 100 um from its output pins on average and none beyond 200 um, at placement and on the final database | 14 to 27 um on average and at most, every SRAM, both databases | `check-floorplan`, `make check-clock-tree` |
 | `clk` skew | at most 0.30 ns at slow on the final database, aim 0.25 ns | 0.234 ns at slow, 0.151 ns at fast (tree stage 0.231 and 0.140 ns) | `make check-clock-tree` |
 | datapath fanout after routing | at most 24 loads | 24 at most, all 8,177 registers | `make check-fanout` |
@@ -70,7 +82,10 @@ both modes, the reset-assertion paths included; the flow from a clean checkout
 to GDS and the hand-off views, with the ECO of both modes; releases 1.0
 (a570cfd, run release-2), 1.1 (ab96a1c, run release-3), 1.2 (cb703fd, run
 release-4) and 1.3 (f0f6d2d, run release-6), each with the complete sign-off
-run and its release bars; CI. `signoff/pending` is empty.
+run and its release bars; CI. `signoff/pending` holds one row, the
+project's own (`antenna-gds`, reason 'tool:'): sign-off does not judge the
+antennas at the SRAM pins with the SRAMs' insides, and `make
+check-antennas-gds` stands in for it.
 
 Release 1.3, run release-6: `make signoff` in a clean clone of f0f6d2d with
 an empty build folder built every stage from synthesis to the hand-off views
@@ -92,6 +107,9 @@ the same databases on another machine has not been tried.
 
 Open in release 1.3:
 
+- Its GDS breaks the antenna limit on one net at an SRAM pin (above). The
+  flow of 7b50892 mends it; that flow is built (run antenna-1) but not yet
+  signed off, and its release run had not ended at this commit.
 - The clock network takes 32.4 mW of the workload frame's 83.1 mW (1.2: 33.7
   of 84.4 mW; 1.1: 22.4 of 73.0 mW). The leaf balance adds 931 buffers, 95 at
   the tree stage and 836 on the routed database, where the leaves spread
@@ -153,7 +171,7 @@ The test command is:
     make ci
 
 It runs `signoff run signoff/geneva_evm.toml --only lock,design,bench,mutants,coverage`,
-the flow through global placement, the early sign-off run on the placed
+`make check-antenna-cases`, the flow through global placement, the early sign-off run on the placed
 database and the floorplan check, in about 15 to 20 minutes.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis, floorplan,
@@ -181,19 +199,26 @@ are:
 | `check-fanout` | loads of every register on the routed database, at most 24 |
 | `clone-report` | each clone group's copies, loads and slack against a build with one copy per group |
 | `check-reset-slack` | the reset-assertion paths on the final database with extracted wires, in both modes at both corners: worst slack from each reset into the other clock's registers, the ports and the SRAM pins, and, for the false paths into the registers that the same reset clears, that the assertion reaches each of them before the next edge of its clock |
+| `check-antennas-gds` | the kit's antenna rules on the final GDS with the SRAMs' own metal and gates, by a copy of the kit's deck, made at run time, in which a driver or diode counts only from the metal that joins it; every gate at or over a limit is a fault (about 14 minutes at 8 threads) |
 | `check-views` | the hand-off LEF and both Liberty models loaded with the kit in OpenROAD, the LEF's size and pins against the final database, and each model's port arcs within 5 ps of the block's own timing at that corner |
 | `perf-report` | frame time of every bench frame against T(N) and of the workload frame against 14,800 cycles, one result latency of at most 12 cycles over all runs on RTL and the final netlist, and the workload frame's power; writes `build/perf_report.rst` |
 
 Each is seen to fail on a deliberate fault (`tests/faults/`, run by sign-off's
 faults check), except `perf-report`, which reads the sign-off run's own logs
-and was seen to fail on damaged copies of them. The flow's own check that no
+and was seen to fail on damaged copies of them, and `check-antennas-gds`,
+whose clean run on the block takes too long for the faults check: `make
+check-antenna-cases`, part of `make ci`, runs it on the small layouts that
+`tests/cases/antenna_cases.py` generates, where it must fail on a long wire
+on a gate and on the same wire with a diode that only Metal2 joins, and pass
+on a short wire and on a diode on the wire's own Metal1. The flow's own check that no
 signal net is left without wires was seen to find the four open nets of
 release-2's first shift ECO. `model/generate_cases.py` writes the bench cases
 in `tests/cases/`, and `make picture` draws the routed layout.
 
 Tools the project needs: `signoff` (the project's sign-off command), Yosys
 with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3
-with NumPy, and the IHP SG13G2 kit with its SRAMs. `.ci/run` installs what is
+with NumPy and KLayout's `klayout` module (`$PYTHON_EXE` where it is set), and
+the IHP SG13G2 kit with its SRAMs and its KLayout antenna deck. `.ci/run` installs what is
 missing.
 
 ## Layout of the repository
@@ -203,10 +228,10 @@ missing.
 | `rtl/` | SystemVerilog, one module per file, top `geneva_evm` |
 | `tb/` | top-level testbench |
 | `model/` | bit-exact reference model and case generator |
-| `tests/cases/` | generated bench cases; `tests/faults/` deliberate faults for the own checks |
+| `tests/cases/` | generated bench cases and the generator of the antenna check's layouts; `tests/faults/` deliberate faults for the own checks |
 | `constraints/` | SDC for modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
-| `checks/` | own checks (reset, scan shift, clock tree, fanout, clone report, views, reset-assertion paths, performance report) |
+| `checks/` | own checks (reset, scan shift, clock tree, fanout, clone report, views, reset-assertion paths, antennas on the GDS, performance report) |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, integration notes, design review, release notes |
 | `runs/` | run table, run records and layout pictures |
