@@ -19,7 +19,7 @@ define openroad_stage
 	  echo "FLOW FAILED: a constraint matches nothing"; rm -f $@; exit 1; fi
 endef
 
-.PHONY: all synth floorplan global-place place cts route eco shift-eco gds views picture signoff record port-slack capture-slack worst-path ci-flow check-floorplan ci units clean-flow FORCE
+.PHONY: all synth floorplan global-place place cts route eco sram-clock shift-eco gds views picture signoff record port-slack capture-slack worst-path ci-flow check-floorplan ci units clean-flow FORCE
 all: gds
 
 # INPUTS BY STAGE
@@ -36,6 +36,7 @@ HASH_place = $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
 HASH_cts = $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/sram_groups.tcl $(FLOW_DIR)/clock_routes.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
 HASH_route = $(FLOW_DIR)/route.tcl $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
 HASH_eco = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/sram_groups.tcl $(FLOW_DIR)/clock_routes.tcl $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
+HASH_sram_clock = $(FLOW_DIR)/sram_clock.tcl $(FLOW_DIR)/sram_groups.tcl $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
 HASH_shift_eco = $(FLOW_DIR)/shift_eco.tcl $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES) $(SHIFT_SDC)
 HASH_finish = $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/stream.py $(FLOW_DIR)/stage.tcl $(OPENROAD_FILES)
 HASH_views = $(FLOW_DIR)/views.tcl $(FUNC_SDC) constraints/shift.sdc
@@ -48,6 +49,7 @@ SECTION_place = REPAIR
 SECTION_cts = CLOCK TREE
 SECTION_route = ROUTING
 SECTION_eco = ECO
+SECTION_sram_clock = ECO
 SECTION_shift_eco = ECO
 SECTION_finish = FINISH
 SECTION_views = VIEWS
@@ -99,12 +101,34 @@ $(BUILD)/8_route.spef: $(BUILD)/8_route.odb
 $(BUILD)/8_eco.odb: $(BUILD)/8_route.odb $(BUILD)/8_route.spef $(BUILD)/hash/eco
 	$(call openroad_stage,eco)
 
-# Shift mode is timed in a session of its own on the func ECO's wires, and its
-# hold repaired there.
 $(BUILD)/8_eco.spef: $(BUILD)/8_eco.odb
 	IN=$< OUT=$@ $(OPENROAD) $(FLOW_DIR)/extract.tcl > $(LOGS)/8_eco_extract.log
 
-$(BUILD)/8_shift_eco.odb: $(BUILD)/8_eco.odb $(BUILD)/8_eco.spef $(BUILD)/hash/shift_eco
+# SRAM clock pins are judged on the func ECO's extracted wires and mended in
+# rounds of edit, reroute and extraction (see sram_clock.tcl). The first round
+# that finds nothing to mend hands its database and parasitics on.
+$(BUILD)/8_sram_clock.odb: $(BUILD)/8_eco.odb $(BUILD)/8_eco.spef $(BUILD)/hash/sram_clock
+	@rm -f $(BUILD)/8_sram_clock_*
+	in=$(BUILD)/8_eco; \
+	for round in $$(seq 1 $(ECO_SRAM_ROUNDS)); do \
+	  log=$(LOGS)/8_sram_clock_$$round.log; out=$(BUILD)/8_sram_clock_$$round; \
+	  IN=$$in.odb OUT=$$out.odb ROUND=$$round $(OPENROAD) $(FLOW_DIR)/sram_clock.tcl > $$log || exit 1; \
+	  grep -E "^SRAM (clock|CLOCKS)" $$log; \
+	  if grep -E "WARNING STA-[0-9]+\] .*(not found|no valid objects)" $$log; then \
+	    echo "FLOW FAILED: a constraint matches nothing"; exit 1; fi; \
+	  if grep -q "^SRAM CLOCKS HELD" $$log; then \
+	    cp $$in.spef $(BUILD)/8_sram_clock.spef && cp $$in.odb $@; exit; fi; \
+	  test -f $$out.odb || { echo "FLOW FAILED: round $$round wrote no database"; exit 1; }; \
+	  IN=$$out.odb OUT=$$out.spef $(OPENROAD) $(FLOW_DIR)/extract.tcl > $(LOGS)/8_sram_clock_$${round}_extract.log || exit 1; \
+	  in=$$out; \
+	done; \
+	echo "FLOW FAILED: SRAM clock pins not held after $(ECO_SRAM_ROUNDS) rounds"; exit 1
+
+$(BUILD)/8_sram_clock.spef: $(BUILD)/8_sram_clock.odb ;
+
+# Shift mode is timed in a session of its own on those wires, and its hold
+# repaired there.
+$(BUILD)/8_shift_eco.odb: $(BUILD)/8_sram_clock.odb $(BUILD)/8_sram_clock.spef $(BUILD)/hash/shift_eco
 	$(call openroad_stage,shift_eco)
 
 # The final database comes with its DEF, netlist, parasitics and GDS.
@@ -139,6 +163,7 @@ place: $(BUILD)/6_place.odb
 cts: $(BUILD)/7_cts.odb
 route: $(BUILD)/8_route.odb
 eco: $(BUILD)/8_eco.odb
+sram-clock: $(BUILD)/8_sram_clock.odb
 shift-eco: $(BUILD)/8_shift_eco.odb
 gds: $(BUILD)/9_final.odb
 views: $(foreach corner,slow fast,$(VIEWS)/$(DESIGN)_$(corner).lib) $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) \

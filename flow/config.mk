@@ -171,6 +171,12 @@ export ECO_SRAM_TOLERANCE = 0.05
 export ECO_SRAM_EARLY = 0.07
 export ECO_SRAM_DELAYS = 6
 export ECO_SRAM_DELAY_BUFFER = sg13g2_buf_2
+# After the func ECO's reroute, an SRAM clock pin more than this (ns) from its
+# registers at either corner on extracted wires gets a delay buffer at the pin,
+# or loses one, in up to ECO_SRAM_ROUNDS rounds of edit, reroute and extraction.
+# The clock-tree check's 0.10 ns leaves 0.02 ns for the shift ECO's reroute.
+export ECO_SRAM_LIMIT = 0.08
+export ECO_SRAM_ROUNDS = 4
 export SHIFT_SDC = constraints/shift.sdc
 
 # FINISH

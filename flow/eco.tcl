@@ -35,20 +35,13 @@ rebalance_trees
 # while its write paths have nanoseconds to spare. The buffers go in at the
 # start of the pin's own chain, beside its feeder's driver. An edited net loses
 # its extracted wire, and there the wire is short, where at the pin's buffer
-# the lost 700 um read 0.07 ns too early. A late pin is left to the clock-tree
-# check.
+# the lost 700 um read 0.07 ns too early. A late pin is left alone here. The
+# reroute below moves the pins again, so each is judged once more on the
+# extracted wires that follow it, and mended there (see sram_clock.tcl).
 source $::env(FLOW_DIR)/sram_groups.tcl
 proc sram_offsets {pin_name registers} {
   sta::find_timing_cmd 1
   return [corner_offsets $pin_name $registers]
-}
-
-proc worst_offset {offsets} {
-  return [tcl::mathfunc::max {*}[lmap offset [dict values $offsets] {expr {abs($offset)}}]]
-}
-
-proc offset_text {offsets} {
-  return [join [lmap {corner offset} $offsets {format "%+.3f ns at %s" $offset $corner}] ", "]
 }
 
 set block [ord::get_db_block]

@@ -107,6 +107,15 @@ proc corner_offsets {pin_name registers} {
   return $offsets
 }
 
+# The largest offset of any corner, either way, and the offsets as text.
+proc worst_offset {offsets} {
+  return [tcl::mathfunc::max {*}[lmap offset [dict values $offsets] {expr {abs($offset)}}]]
+}
+
+proc offset_text {offsets} {
+  return [join [lmap {corner offset} $offsets {format "%+.3f ns at %s" $offset $corner}] ", "]
+}
+
 # READ CAPTURE
 # The read data pins of a port, sorted by name, each as {pin registers}, with the
 # capture registers and the cells between the pins and their data inputs, as
