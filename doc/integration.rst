@@ -7,19 +7,20 @@ results to the statistics block on its east edge, and has the register port,
 clocks, resets and scan on its south edge. Its ports and registers are in the
 interface document, and its function and timing plan in the specification.
 
-These notes describe release 1.3 (commit f0f6d2d), whose pins are 1.1's and
-whose scan chains, like 1.1's, differ from 1.0. Figures marked release-6 come
-from the final database of run release-6, the release run of 1.3; figures
+These notes describe release 1.4 (commit f6c11b6), whose pins are 1.1's and
+whose scan chains, like 1.1's, differ from 1.0. Figures marked release-8 come
+from the final database of run release-8, the release run of 1.4; figures
 marked release-4 from run release-4, the release run of 1.2 (commit cb703fd),
-and release-3 from the release run of 1.1 (commit ab96a1c), where 1.3 did not
+and release-3 from the release run of 1.1 (commit ab96a1c), where 1.4 did not
 measure them again; and figures marked release-2
 from the 1.0 release (RTL 9f6fe64, flow of fc990e2 and 58d7232).
 
 Release 1.3's layout breaks the antenna limit on one net inside the block, at
 the coefficient SRAM's ``B_ADDR[6]`` (ratio 246 on Metal4 against 200, with the
-SRAM's own metal counted); the release notes, under After release 1.3, give
-the change that mends it, which is not yet signed off. The pins, views and
-timing described here are unchanged by it.
+SRAM's own metal counted), and 1.4 replaces it: 1.4 has a diode beside every
+SRAM input and every cell input that an SRAM drives, and its GDS passes the
+antenna rules with the SRAMs' own metal and gates counted
+(``check-antennas-gds``). 1.4's pins and outline are 1.3's.
 
 Pins
 ----
@@ -31,7 +32,7 @@ layer's minimum width, one routing track apart. ``axi_aclk`` and ``clk`` have
 a free track on either side, because the clock tree routes their nets at
 double spacing, so they are 0.96 um apart. Coordinates are pin centres from
 the die's lower-left corner, as built in release-3 and read back from its
-abstract; releases 1.2 and 1.3 keep them.
+abstract; releases 1.2 to 1.4 keep them.
 
 .. list-table::
    :header-rows: 1
@@ -76,16 +77,16 @@ Clocks
    * - port
      - mode func
      - mode shift
-     - mean register arrival, release-6, slow / fast
+     - mean register arrival, release-8, slow / fast
    * - ``clk``
      - 115 MHz (8.696 ns)
      - 25 MHz scan clock
-     - 2.208 / 0.973 ns
+     - 2.208 / 0.983 ns
    * - ``axi_aclk``
      - 57.5 MHz, divided from ``clk`` by the clock controller, rising with
        every other rising edge of ``clk``
      - the same 25 MHz scan clock, in phase with ``clk``
-     - 2.182 / 0.987 ns
+     - 2.176 / 0.981 ns
 
 The two clocks are timed together inside the block as related clocks, and the
 block has no synchronizer between them. The Liberty models cannot show the
@@ -98,11 +99,11 @@ two clocks, in mode shift too, where chain 0 crosses from ``axi_aclk`` to
 figure.
 
 The 100 ps assumes that the two trees inside the block also arrive together.
-In release-6, ``make check-clock-tree`` on the final database measured the
-``axi_aclk`` registers' mean 0.026 ns before the ``clk`` registers' at slow
-and 0.014 ns after it at fast, within the check's 0.10 ns (release-4: 0.016
-and 0.024 ns). The ``clk`` registers themselves spread over 0.234 ns at slow
-and 0.151 ns at fast (at most 0.30 ns at slow by the same check; release-4:
+In release-8, ``make check-clock-tree`` on the final database measured the
+``axi_aclk`` registers' mean 0.032 ns before the ``clk`` registers' at slow
+and 0.002 ns before it at fast, within the check's 0.10 ns (release-4: 0.016
+and 0.024 ns). The ``clk`` registers themselves spread over 0.232 ns at slow
+and 0.165 ns at fast (at most 0.30 ns at slow by the same check; release-4:
 0.247 and 0.169 ns).
 
 Coupling between the ``clk`` and ``axi_aclk`` pins and their nets inside the
@@ -145,9 +146,9 @@ leaves free. The abstract blocks Metal1 to TopMetal1 from the south edge to
 y = 1,523.97 um, so only the north margin is open below TopMetal2.
 
 Of the chip's 3% (36 mV) static IR-drop limit per rail, the block keeps 2%
-(24 mV) and the chip grid above TopMetal1 gets 1%. In release-6 sign-off
-measured 0.52% (6.3 mV) on VDD and 0.06% on VSS inside the block at 83.1 mW on
-the workload frame, of it 32.4 mW in the clock network (release-4: 0.57% and
+(24 mV) and the chip grid above TopMetal1 gets 1%. In release-8 sign-off
+measured 0.52% (6.3 mV) on VDD and 0.06% on VSS inside the block at 83.7 mW on
+the workload frame, of it 33.0 mW in the clock network (release-4: 0.57% and
 0.07% at 84.4 mW).
 
 Test
@@ -326,14 +327,13 @@ timing of the same ports on the final database.
 Rebuilds
 --------
 
-A rebuild of a release commit on one machine gives the same views: run
-release-6 built 1.3 from an empty folder, and every stage's output equals that
-of the earlier builds of the same flow inputs byte for byte (SPEF and DEF
-apart from their date line, the GDS apart from the dates in its header
-records; run record release-6). On other machines 1.1's flow differed at the
+A rebuild of a release commit on one machine gives the same databases: run
+release-8 built 1.4 from an empty folder, and every stage's output equals that
+of the earlier builds of the same stage inputs byte for byte (SPEF apart from
+its date line; run record release-8). On other machines 1.1's flow differed at the
 clock tree stage, whose legalization mirrored one instance more or less
 (release-3 against record-4 and repeat-3); setup then moved by 0.012 ns and
-hold stayed at +0.050 ns, within the record check's bounds. 1.2's and 1.3's
-flows have not been built on another machine, so a chip team that rebuilds the
+hold stayed at +0.050 ns, within the record check's bounds. The flows since
+1.2 have not been built on another machine, so a chip team that rebuilds the
 block should compare its figures with the committed record (``make signoff``
 does) rather than expect equal files.

@@ -7,27 +7,143 @@ hardened flat on IHP SG13G2 at 115 MHz with seven kit SRAMs on a die of
 document and the reference model make up the release. The integration notes
 describe the pins, clocks, supplies, test and views for the chip level.
 
-After release 1.3
------------------
+Release 1.4
+-----------
 
-Release 1.3's GDS breaks the technology LEF's antenna limit on one net into
-an SRAM: the coefficient SRAM's ``B_ADDR[6]``, ratio 246 on Metal4 against
-200, counted with the SRAM's own metal and gates and with a driver or diode
-counted only from the metal that joins it. Sign-off's antenna check
-(``check_antennas`` on the routed wires) and its DRC check pass that GDS, so
-the item stands in ``signoff/pending`` with a reason that starts with 'tool:',
-and the own check ``make check-antennas-gds`` stands in for it.
+Release 1.4 keeps 1.3's RTL, constraints, pins and outline, and changes the
+flow where 1.3's layout broke an antenna limit at an SRAM pin and where an
+SRAM clock pin could end away from its registers after the func ECO.
 
-Commit 7b50892 changes the flow and nothing else: before global routing, and
-again after every repair at global route and in both ECOs, a diode
-(``sg13g2_antennanp``) is placed just outside each SRAM input pin, beyond the
-halo, and beside each cell input that an SRAM output drives (810 pins; pins
-tied by their own tie cell apart), and the flow stops if such a pin has no
-diode on its net. Its build (run antenna-1) passes ``check-antennas-gds`` and
-``make record``'s checks, with setup +0.643 ns, hold +0.042 ns, shift setup
-+15.734 ns and 83.68 mW on the workload frame (record-8). It is not a release:
-its release run had not ended when these notes were written, and DRC, LVS and
-the complete sign-off run have not been run on its layout.
+* Antennas at the SRAMs. 1.3's GDS breaks the technology LEF's antenna limit
+  on one net into an SRAM: the coefficient SRAM's ``B_ADDR[6]``, ratio 246 on
+  Metal4 against 200, counted with the SRAM's own metal and gates and with a
+  driver or diode counted only from the metal that joins it. Sign-off's
+  antenna check (``check_antennas`` on the routed wires) and its DRC check
+  pass that GDS. The flow now places a diode (``sg13g2_antennanp``) just
+  outside each SRAM input pin, beyond the halo, and beside each cell input
+  that an SRAM output drives (810 pins; pins tied by their own tie cell
+  apart), before global routing and again after every repair at global route
+  and in each ECO, and it stops if such a pin has no diode on its net.
+* SRAM clock pins after the func ECO. The func ECO trims each SRAM clock pin
+  before its reroute, and the reroute moves the pins again: on the first
+  build with the diodes it left the coefficient SRAM's write clock 0.160 ns
+  before its registers at slow and the ``clk`` skew at 0.307 ns (run record
+  sram-clock-1). A new stage after the func ECO judges every SRAM clock pin
+  on the extracted wires at both corners, puts a delay buffer at a pin more
+  than 0.08 ns early or takes the nearest one from a pin that late, and
+  routes, extracts and judges again until no pin is out. Only the pins' own
+  nets change.
+* Checks. ``make check-antennas-gds`` runs the kit's antenna rules on the
+  final GDS with the SRAMs' insides, by a copy of the kit's deck made at run
+  time in which a driver or diode counts only from the metal that joins it;
+  it is part of ``make signoff``, and ``make check-antenna-cases`` (in
+  ``make ci``) sees it fail and pass on small generated layouts. Sign-off
+  does not judge these antennas, so ``signoff/pending`` holds the item with
+  a reason that starts with 'tool:', and ``check-antennas-gds`` stands in.
+
+Release commit
+~~~~~~~~~~~~~~
+
+Release 1.4 is commit f6c11b6: the diodes and the antenna check of 7b50892,
+the record that ``make record``'s checks wrote on run antenna-1 (record-8),
+and the SRAM clock rounds of f6c11b6. The commits after f6c11b6 add only the
+release run's record and documents. Releases 1.3 (f0f6d2d), 1.2 (cb703fd),
+1.1 (ab96a1c) and 1.0 (a570cfd) stay buildable from their commits.
+
+Sign-off run
+~~~~~~~~~~~~
+
+Run release-8 ran ``make signoff`` in a clean clone of f6c11b6 with an empty
+build folder: every stage from synthesis to the hand-off views, the own
+checks, and the complete ``signoff run signoff/geneva_evm.toml --release``,
+which gave SIGNOFF PASS with nothing open (31 checks passed, ``frozen``,
+``rebuilt`` and ``levels`` not applicable). Its record check passed all 22
+items against the committed record (record-8), the faults check 14 of 14, and
+every own check passed, ``check-antennas-gds`` (no fault) and
+``check-clock-tree`` on the final database among them.
+
+Figures, 1.3 against 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.3, release-6
+     - 1.4, release-8
+   * - setup, worst slack, slow corner, mode func
+     - +0.619 ns
+     - +0.644 ns
+   * - hold, worst slack, fast corner, both modes
+     - +0.050 ns
+     - +0.047 ns
+   * - setup, mode shift, slow corner
+     - +22.071 ns, a reset's assertion into an SRAM address pin
+     - +15.726 ns, the AXI reset's assertion from ``axi_aresetn`` to the port
+       ``s_axil_rdata[3]`` (the change not traced)
+   * - reset-assertion paths, setup at slow, mode func
+     - +0.695 ns worst (core reset to ``scan_out[3]``); into the other
+       domain +1.255 ns, SRAM pins +1.205 ns
+     - +0.796 ns worst (core reset to ``scan_out[3]``); into the other
+       domain +1.643 ns, SRAM pins +1.255 ns
+   * - antenna ratio at the SRAM pins, strict run on the GDS
+     - 246 against 200 on one net (coefficient ``B_ADDR[6]``)
+     - no net at or over its limit
+   * - ``clk`` skew, slow / fast, final database
+     - 0.234 / 0.151 ns
+     - 0.232 / 0.165 ns
+   * - SRAM clock pins against their registers, worst, slow / fast
+     - -0.079 / -0.051 ns
+     - +0.066 / -0.051 ns
+   * - leaf-balance buffers, tree stage + ECO
+     - 95 + 836
+     - 95 + 892
+   * - power, workload frame; of it clock network
+     - 83.1 mW; 32.4 mW
+     - 83.7 mW; 33.0 mW
+   * - static IR drop on VDD
+     - 0.52% (6.3 mV)
+     - 0.52% (6.3 mV)
+   * - cells synthesized; standard-cell area in the final layout
+     - 63,249; 1,233,816 um2
+     - 63,249; 1,240,507 um2
+   * - wire length
+     - 3.452 m
+     - 3.456 m
+   * - LVS nets
+     - 75,310
+     - 75,401
+   * - frame time N = 64, result latency
+     - 14,528 cycles, 10 cycles
+     - 14,528 cycles, 10 cycles
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Sign-off does not judge antennas at the SRAM pins with the SRAMs' own metal
+  and gates; ``check-antennas-gds`` stands in (``signoff/pending``, reason
+  'tool:').
+- A reset's assertion reaches the cleared flops' outputs about 2.5 ns after
+  their clock-to-Q. The paths from it into the registers that the same reset
+  clears are false on a premise that ``check-reset-slack`` checks on the
+  final database, not by a bench assertion.
+- A chip-level timer other than OpenSTA must enable preset and clear arcs
+  itself to time the block's reset paths flat (integration notes, Resets).
+- The leaf balance adds 987 clock buffers, and the long level-3 net of the
+  cleared tree is not mended. The func ECO routes 10,488 nets again.
+- The SRAMs' BIST inputs are tied off inside the block, the chip level must
+  deliver the two clocks within 100 ps, and the Liberty models carry no
+  on-chip variation, as in 1.3.
+- Two mutants survive in this draw, and neither can be seen at the ports: the
+  lane's clock-gate enable held at 1 and the divider's restart condition held
+  at 0 for its quotient bin.
+
+Listed misses
+~~~~~~~~~~~~~
+
+None. No target of the specification or of the own checks misses.
+``signoff/pending`` holds one row, the project's own ``antenna-gds``, for a
+check that sign-off does not make (above); it lists no miss.
 
 Release 1.3
 -----------
@@ -156,8 +272,9 @@ Known limitations
 Listed misses
 ~~~~~~~~~~~~~
 
-None. ``signoff/pending`` is empty, and no target of the specification or of
-the own checks misses.
+None was listed when 1.3 was released, with ``signoff/pending`` empty. Its GDS
+breaks the antenna limit on one net at an SRAM pin, which sign-off's checks do
+not judge (release 1.4).
 
 Release 1.2
 -----------

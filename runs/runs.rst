@@ -243,3 +243,21 @@ area without the SRAMs.
      - 0
      - 0 (router); sign-off DRC not run
      - 1,240,469
+   * - sram-clock-1
+     - f6c11b6 from the SRAM clock rounds, on antenna-1's func ECO database
+     - GDS and ``check-clock-tree`` on the final database (clk skew 0.232 ns at slow)
+     - +0.351 (stage final)
+     - 0.00
+     - +0.050 fast (stage final)
+     - 0
+     - 0 (router); sign-off DRC not run
+     - not measured
+   * - release-8
+     - f6c11b6, every stage from an empty folder
+     - complete sign-off run, SIGNOFF PASS, every own check
+     - +0.644 (sign-off slack)
+     - 0.00
+     - +0.047 fast (sign-off slack)
+     - 0
+     - 0 (590 rules)
+     - 1,240,507
