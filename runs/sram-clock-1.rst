@@ -65,6 +65,11 @@ threads, 12 in detailed routing; 21:07 to 21:27, round 1 7 min, round 2
     CLOCK-TREE PASS at slow: 10 SRAM clock pins within 0.10 ns of their registers, ..., clk skew 0.232 ns (at most 0.30)
     CLOCK-TREE PASS at fast: ..., trees 0.002 ns apart, clk skew 0.165 ns
 
+The stage's judgement was seen to find the early pin of this database and
+the late one beside it. Its stop after four rounds without a held round, and
+its stop for a pin that is early at one corner and late at the other, have
+not been seen to trigger on any database.
+
 This build is not a release: its stages before the func ECO come from
 antenna-1, whose routing stage used a factoring of ``flow/droute.tcl`` that
 7b50892 changed, and no other check ran on it. The release run of f6c11b6
