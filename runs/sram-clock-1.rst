@@ -66,9 +66,15 @@ threads, 12 in detailed routing; 21:07 to 21:27, round 1 7 min, round 2
     CLOCK-TREE PASS at fast: ..., trees 0.002 ns apart, clk skew 0.165 ns
 
 The stage's judgement was seen to find the early pin of this database and
-the late one beside it. Its stop after four rounds without a held round, and
-its stop for a pin that is early at one corner and late at the other, have
-not been seen to trigger on any database.
+the late one beside it. Its stop when no round holds was seen to trigger on
+the same database with ``make sram-clock ECO_SRAM_ROUNDS=1`` (00:22 to
+00:31)::
+
+    SRAM clock round 1: 2 delay buffers added or removed
+    FLOW FAILED: SRAM clock pins not held after 1 rounds
+
+Its stop for a pin that is early at one corner and late at the other has not
+been seen to trigger on any database.
 
 This build is not a release: its stages before the func ECO come from
 antenna-1, whose routing stage used a factoring of ``flow/droute.tcl`` that

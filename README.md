@@ -117,9 +117,9 @@ Open in release 1.4:
   neighbours. Its SRAM clock trim reads the pins 0.02 to 0.06 ns early on the
   wires it edits, and a trial buffer that it takes out again still sends a
   shared clock net to be routed anew; the SRAM clock rounds after it mend the
-  result, not these causes. The rounds' stops (no held round after four, or
-  a pin early at one corner and late at the other) have not been seen to
-  trigger (run record sram-clock-1).
+  result, not these causes. The rounds' stop for a pin early at one corner
+  and late at the other has not been seen to trigger; their stop when no
+  round holds was seen with one round allowed (run record sram-clock-1).
 - The leaf balance works in coarse steps (a copy of the leaf adds a buffer
   stage; a sg13g2_buf_2 0.13 to 0.15 ns), and the first delay buffer that a
   leaf gets on the routed database is not held to the leaf's room, so it could
